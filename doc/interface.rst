@@ -92,7 +92,7 @@ Grants
 ------
 
 The grants of slot t appear in c21 and hold for 8 cycles, to c28 (c20 of
-slot t+2). Outside a slot's grant window, and in the grant window of an
+slot t+1). Outside a slot's grant window, and in the grant window of an
 abandoned or unstarted slot, every ``gnt_valid`` and ``xbar_valid`` is low,
 with port and input fields zero and parity set.
 

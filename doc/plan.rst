@@ -125,6 +125,9 @@ bundle), and the partition applies them:
 
 The bundles are applied whether or not a slot is in the partition's
 pipeline, so W stays exact through abandoned slots and realignment.
+CA is meaningful only from c11 to c14 of a slot in the pipeline, and
+never goes below zero. A ``merge_abandon`` in the cycle of ``merge_start``
+cancels that slot.
 
 The non-empty map
 ~~~~~~~~~~~~~~~~~
@@ -330,3 +333,43 @@ reaches by vias. The grid is fed at the chip's bumps on M9, taken as the
 strap segments under each bump pad, at a bump pitch of 50 um per rail.
 Static IR drop is at most 3% per rail, shared as 2.0% at the top and 1.0%
 in the partition.
+
+Power and IR drop
+-----------------
+
+Each counter macro counts 1.5 mW in power and IR analysis. The macro's
+Liberty view also charges about 1.3 pJ a clock transition, about 6.3 mW a
+macro at this clock, so power and IR read a run-time copy of that view
+without its internal power, made by a committed script, and sign-off adds
+the 1.5 mW.
+
+The partition is analysed on its own, with its share of 1.0%. The top's
+IR analysis must see the partition's current too: it takes the partition's
+power from the partition's own sign-off run and spreads it over the
+partition's M7 supply pins. You can check this in the top's power report,
+whose total must include the partition's power. Without it about 45% of
+the current under the mesh would be missing, and a top drop of 2.0% would
+really be about 3.6%.
+
+Sizes and margins
+-----------------
+
+============================== ============================================================
+quantity                       value and where it comes from
+============================== ============================================================
+slot                           8 x 0.851 ns = 6.808 ns, 146.9 M matchings/s
+cell rate                      32 ports x 256 bytes x 146.9 M = 9.6 Tb/s
+count                          20 bits, saturating at 2^20-1 (about 268 MB a VOQ)
+difference e(i)                21 bits signed, |e| <= 2^20-1
+masked sum                     26 bits signed: 32 x (2^20-1) + 1 + 4 < 2^25
+stage budget                   0.851 ns less 25 ps uncertainty, about 70 ps clock-to-output
+                               and 40 ps setup of a scan flop, and 5% derate: about
+                               0.66 ns of logic and wire before derating
+macro read                     218 ps typical, 240 ps with the 10% derate of a typical-only view
+request to grant               21 cycles (c0 to c21); the limit is 22
+slot loop                      8 cycles, c7 to the end of c14
+macros                         16 x 6.08 um x 16.8 um = 1,634 um2
+============================== ============================================================
+
+The outline is sized from the first synthesis; its figures are in the
+runs record of that synthesis and fixed at RTL freeze.
