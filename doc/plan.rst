@@ -24,10 +24,12 @@ every step below. Its stored count is not changed.
 
 1. Arrival matching. An accepted request of input i for output d adds one
    to Q(i, d), unless the count is 2^20-1. Its weight w(i) is the count
-   read for it (see Counter updates) plus that increment. Output d goes to
+   read for it (see Counter updates) plus that increment, so 2^20-1 at
+   saturation. Output d goes to
    the requesting input with the largest w. Between equal weights, it goes
    to the input first at or after the tie pointer P, that is the smallest
-   (i - P) mod 32. P is the number of slots started since reset, mod 32.
+   (i - P) mod 32. P is the number of slots started since reset before
+   slot t, mod 32, so slot 0 uses P = 0.
    The winners form a partial matching A(t).
 2. Completion. The inputs without an arrival edge, in increasing index,
    are paired with the outputs without one, in increasing index. The

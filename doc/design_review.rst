@@ -1,0 +1,214 @@
+Design review
+=============
+
+Each finding below was raised against the architecture plan before the
+RTL was written, with the case that fails. The first group came from the
+review of the plan, the second from the review of the two-level split, and
+the third from a later reading of the plan and the requirements. The last
+column names the test or run that covers the finding. Where that test has
+not run yet, the column says so.
+
+Bench runs are named by their plusargs (``test=drain`` and so on); the
+partition test is ``tests/merge_engine_tb.sv`` and the model's own check
+is ``tests/model_check.sv``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One cell for (3, 5) on an idle switch is granted in slot 10. With
+       decrements two slots late, slot 11 still reads a count of 1 and
+       grants (3, 5) again, so the count wraps to 2^20-1.
+     - high
+     - Emptiness sees every decrement of the previous slot; an unresolved
+       fallback grant counts as empty; no decrement at zero (assertion).
+     - ``test=drain`` (single cells and bursts of 1 to 3 with readback);
+       the bench's grant ledger in every run
+   * - R2
+     - Completion, A'^-1, p and five label rounds in c5 to c7 need about
+       3 ns against 2 ns, so the loop would take 10 cycles.
+     - high
+     - The loop starts at p in c7 from the registered A'^-1; labels take
+       c8 to c11. Latency is 21 cycles at three fallback iterations.
+     - Synthesis of ``arrival_matcher`` and ``merge_engine`` alone with
+       stage timing; ``FIGURE request_grant_cycles``
+   * - R3
+     - With the loop at c7, each macro needs two loop reads and two
+       completion reads in c7 to c10 while c9 and c10 carry the next
+       slot's request reads. Readback has no phase.
+     - high
+     - The loop reads no macro: W(i) holds each S edge's count. Phase 3
+       is reserved for readback.
+     - ``test=workload`` and ``test=hotspot`` (trace against the model,
+       readback against the model)
+   * - R4
+     - Sums of 20-bit complemented counts leave F = W_S - W_A - 1 + n 2^20
+       positive for small n: a two-input swap with both A' counts at 5
+       keeps S.
+     - high
+     - 21-bit signed differences, sign-extended to 26 bits, in each
+       masked sum.
+     - ``tests/merge_engine_tb.sv`` (cycles of 1, 2, 32; differences -1,
+       0, 1, 3, 4; counts 0 and 2^20-1)
+   * - R5
+     - The planned structures give about 141,000 cells in one level,
+       over what one sign-off level fits.
+     - high
+     - Differences halve the trees; the loop's cycle resolution becomes
+       the partition ``merge_engine``; each level under 105,000 cells.
+     - Synthesis by unit and level (runs)
+   * - R6
+     - With four iterations the grant registers read S(t+1) and can grant
+       an output twice.
+     - medium
+     - The grants load at the end of c20, and S(t+1) loads at the end of
+       c22; at most three iterations are built.
+     - ``test=perm_change``; the bench's one-use-per-port assertion
+   * - R7
+     - S reset to zeros is no permutation, so two requests to output 0 in
+       the first slot grant it twice.
+     - medium
+     - S and S^-1 reset to the identity.
+     - ``test=reset_first``; the permutation assertion in the partition
+   * - R8
+     - A ring write at phase 0 splits the slots in flight.
+     - medium
+     - Enables and CONTROL are captured in c0 and travel with the slot.
+     - ``test=ring_phase``
+   * - R9
+     - A ring reset cannot abort a write that has crossed, and a late
+       acknowledge can complete the first read after the reset.
+     - medium
+     - A requested transfer completes; after its reset the node waits
+       for a low synchronized acknowledge.
+     - ``test=ring_reset``
+   * - R10
+     - The first strobe after a core reset is out of phase seven times in
+       eight, and readbacks during zeroing return old counts.
+     - medium
+     - The first strobe after ``gnt_ready`` starts slot 0 with no error;
+       the node answers ``error`` until the core is ready.
+     - ``test=core_reset``
+   * - R11
+     - The macros' Liberty charges about 6.3 mW each on top of the
+       specification's 1.5 mW, and two dense columns overload the bumps.
+     - medium
+     - Power and IR use a copy of the macro view without internal power;
+       four macro groups; feeds at the bump segments.
+     - Not run yet: needs the first routed layout and its power run
+   * - R12
+     - A map bit that follows the counter write lets a slot grant a VOQ
+       whose request lands during its fallback; a write-back of a view
+       loses a decrement.
+     - high
+     - Update table with a view per read; whole-word forwarding so that a
+       write-back is the stored value plus its change; the map updates
+       once a slot by fixed rules.
+     - ``test=drain`` (the three directed cases); counts return to zero
+       in every traffic run
+   * - R13
+     - Latency measured per cell is queueing delay.
+     - medium
+     - The figure is the pipeline latency from c0 to the first grant cycle.
+     - ``FIGURE request_grant_cycles`` in ``test=workload``
+
+Review of the two-level split
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - A fallback grant of slot t never reaches the partition, so slot t+1
+       loads the stale count of that VOQ as its new S edge and grants it
+       again.
+     - high
+     - The DEC bundle (the grants as presented) enters the partition and
+       is applied to W and CA at c14 of the next slot.
+     - ``test=drain`` (a fallback-granted VOQ as the next A' edge)
+   * - R15
+     - The partition does not fit the west leg beside two macro columns,
+       and east-west top nets cannot cross it.
+     - medium
+     - The partition straddles the elbow and the west leg; all macros on
+       its west side.
+     - First floorplan and the floorplan check (runs)
+   * - R16
+     - The ECO's m decoded straight into the trees gives a slot the new
+       threshold mid-slot.
+     - medium
+     - m is captured in c0 with the other fields.
+     - Not run yet: ECO bench
+   * - R17
+     - The locked cell limits allow a level above what sign-off fits.
+     - medium
+     - None in the limits; each level is held under 105,000 cells by the
+       synthesis record.
+     - Synthesis by unit and level (runs)
+   * - R18
+     - A resynthesis difference says nothing about the ECO's cell count.
+     - low
+     - The ECO is a script on the base databases; counts come from the
+       frozen check of each level.
+     - Not run yet: ECO script
+
+Later reading of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - Q(3, 5) = 10,000 with S(3) = 5, then input 3 is disabled. Its edge
+       stays non-empty and heavy, so output 5 gets no merged or fallback
+       grant until other queues reach about 10,000 cells.
+     - high
+     - A VOQ of a disabled input or output (in the slot's enables) weighs 0
+       and counts as empty in arrival matching, merge, issue and fallback;
+       its count is kept.
+     - ``test=ports``
+   * - R20
+     - Strobes at cycles 0, 8 and 18 abandon a slot whose S-edge decrement
+       was already applied, so a waiting cell is never granted.
+     - high
+     - Accepted requests of abandoned slots stay counted; counts, W and
+       the map are decremented only for grants that reach the ports (the
+       DEC bundle).
+     - ``test=strobe`` (every accepted request is granted; counts return
+       to zero)
+   * - R21
+     - The read schedule has one free phase where two S-edge decrements
+       need their stored counts.
+     - high
+     - The two DEC reads serve each input's issued edge, S or fallback; the
+       partition exports ``dec_nonzero`` for the map.
+     - Every traffic run (decrements of both kinds, counts return to zero)
+   * - R22
+     - The top's IR run sees the partition as a timing view with no cell
+       current, so about 45% of the current is missing from the mesh.
+     - medium
+     - The top's IR run takes the partition's power from its own sign-off
+       run, spread over its M7 supply pins, and the total current is
+       checked to include it.
+     - Not run yet: needs routed layouts of both levels
