@@ -80,7 +80,8 @@ A strobe in a cycle that is not c0 (out of phase) does the following:
 * sets ``STATUS.strobe_error`` (sticky);
 * abandons every slot whose c21 falls after the cycle that follows the
   strobe. An abandoned slot presents no grants and makes no decrement.
-  If its c14 had not yet come, it also leaves the permutation unchanged;
+  If its c14 is the cycle after the strobe or later, it also leaves the
+  permutation unchanged;
 * starts no slot in that cycle. Its requests are not accepted and not
   counted. Slots start again 8 cycles later and every 8 cycles after that.
 
@@ -102,6 +103,10 @@ matching. A grant is issued only on a VOQ whose count is at least 1 at the
 time of its decrement, so over any interval the grants for a pair never
 exceed the accepted requests for it. A disabled input or output is never
 granted.
+
+Because the issue of slot t-1 already counts the requests of slot t, a
+request can be granted by the slot before its own, 13 cycles after it is
+sampled.
 
 The request-to-grant latency is 21 cycles: from the c0 in which a slot's
 requests are sampled to the first cycle (c21) of that slot's grants. A
