@@ -153,8 +153,11 @@ cycles. A read of an address with no data held starts a transfer and is
 answered ``pending``. When the data has come back, the next read of the
 same address is answered ``done`` with op 3 and the data in the data word,
 and the held data is then dropped. A read of another address while data is
-held drops it and starts the new read. Any frame that needs a transfer
-while one is in progress is answered ``busy``.
+held drops it and starts the new read, and a write to the held address
+drops it too. Any frame that needs a transfer while one is in progress is
+answered ``busy``. A write to an unknown or read-only address is answered
+``done`` and changes nothing; a read of an unknown address is answered
+``error``.
 
 The node crosses into the core domain with a four-phase handshake whose
 address and data stay stable from the request until the acknowledge. A
@@ -162,7 +165,11 @@ ring reset alone does not stop a transfer that has been requested; it
 completes in the core. After its reset the node starts no transfer until
 the synchronized acknowledge is low. A core reset ends any transfer, and
 while the core is in reset or zeroing the node answers every write and
-read with ``error`` and holds nothing.
+read with ``error`` and holds nothing. The node learns that the core is
+ready through a synchronizer, so a frame up to three ring cycles after
+``gnt_ready`` rises can still be answered ``error``, and a write in the
+first three ring cycles of a core reset can be answered ``done`` and not
+land.
 
 Registers
 ---------
