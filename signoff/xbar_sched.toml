@@ -1,0 +1,33 @@
+# Crossbar scheduler top level: implementation settings
+include = "signoff/xbar_sched.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/xbar_sched/synth.v"
+def = "build/xbar_sched/final.def"
+gds = "build/xbar_sched/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_sched_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "merge_engine"
+lef = "build/merge_engine/merge_engine.lef"
+gds = "build/merge_engine/final.gds"
+lib = { slow = "build/merge_engine/merge_engine_ss.lib", typical = "build/merge_engine/merge_engine_tt.lib", fast = "build/merge_engine/merge_engine_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
