@@ -119,8 +119,9 @@ bundle), and the partition applies them:
 
 * CA(i) is loaded from the completion read at the end of c10;
 * ws and wa are taken from W and CA before the end of c11;
-* the INC bundle of slot t+1 is applied to W and CA at the end of c11 of
-  slot t (c3 of slot t+1), saturating at 2^20-1;
+* the INC bundle of slot t+1 is registered at the partition's boundary at
+  the end of c11 of slot t (c3 of slot t+1) and applied to W and CA at the
+  end of c12 (c4 of slot t+1), saturating at 2^20-1;
 * the DEC bundle of slot t-1 is applied at the end of c14 of slot t (c22
   of slot t-1), together with the decision, which loads
   W(i) from CA(i) where the cycle takes A' and keeps it otherwise.
@@ -184,7 +185,11 @@ constant -1, a carry-propagate adder, and three spare positions in columns
 The fallback runs FALLBACK_ITERATIONS iterations from c15; the grant
 registers load at the end of c20 whatever the count. FALLBACK_ITERATIONS
 is a parameter of the top, from 1 to 3. Four iterations would end at c22
-and break the 22-cycle latency limit.
+and break the 22-cycle latency limit. Each level must stay under 105,000
+synthesized cells, since one sign-off level fits about 110,000 on the
+build machine. The first synthesis gave the top 123,435 cells at three
+iterations, 116,685 at two and 92,336 at one, and the partition 89,431
+(the record of that synthesis is in the runs), so FALLBACK_ITERATIONS is 1.
 
 Levels and the partition boundary
 ---------------------------------
@@ -196,8 +201,12 @@ level               contents
 ``xbar_sched``      every other unit, the 16 macros, and the partition as ``u_merge``
 =================== =============================================================
 
-Every signal across the boundary comes from a register on one side. The
-partition's ports, with the cycle in which each is valid (slot t), are:
+Every signal across the boundary comes from a register on one side, and
+the partition registers its inputs at its edge before any deep logic: the
+INC bundle, the A' copy it uses from c8, and its reset. Only ``cand_input``
+(the loop's entry in c7), the candidate counts and the DEC bundle reach
+logic directly, each through at most one compare or multiplexer level.
+The partition's ports, with the cycle in which each is valid (slot t), are:
 
 ================== ===== ====== ========== ===================================================
 port               dir   width  valid      meaning
@@ -315,26 +324,34 @@ placement blockage and routing blockages on M1 to M9, and no grid. The L
 is sized for 56% utilization of cells, taps and macros at the first
 floorplan, and fixed at RTL freeze.
 
-The data flow runs from the west edge (requests) through the counters and
-the merge engine to the grants (west) and the crossbar configuration
-(south). The partition is a rectangle that straddles the elbow and the
-west leg, clear of the notch, with channels on every side; over it the top
-routes only on M7, which is vertical. The 16 macros stand in four groups
-of four on its west side, ordered by port pair from south to north like
-the west-edge pins, mirrored (MY) so that their pins face east, with logic
-rows between the groups. Requests and grants are on the west edge in port
-order, port 0 at the south end and each port's request pins beside its
-grant pins; the strobe and the crossbar configuration on the south edge in
-output order; the ring, the ring clock and reset, and the test ports on the
-north edge of the west leg.
+The partition holds about half of the logic, so where it stands decides
+whether the top's logic is one region or several. It stands at one end of
+the L, in the west leg above the south leg and reaching down into the elbow,
+with channels on every side, and the top's logic fills the rest of the L as
+one connected region: the south leg, the elbow under the partition and a
+strip along the west edge. The 16 macros stand in four groups of four along
+the west edge and under the partition's south-west corner, ordered by port
+pair from south to north like the west-edge pins, mirrored (MY) so that
+their pins face east, with logic rows between the groups. The arrival
+matcher lies beside the counters, the fallback matcher and the grant and
+crossbar registers in the elbow and the south leg, and the ring node at the
+north end of the west strip. These positions are a starting point and are
+changed from the density and congestion maps; the run records give the
+positions used.
 
-Signals route on M1 to M7 at the top and M1 to M6 in the partition. The
-grid has M1 and M2 rails, M5 and M6 straps, and an M8/M9 mesh at the top;
-the partition's grid ends in M7 straps, its power pins, which the top's M8
-reaches by vias. The grid is fed at the chip's bumps on M9, taken as the
-strap segments under each bump pad, at a bump pitch of 50 um per rail.
-Static IR drop is at most 3% per rail, shared as 2.0% at the top and 1.0%
-in the partition.
+Requests and grants are on the west edge in port order, port 0 at the south
+end and each port's request pins beside its grant pins; the strobe and the
+crossbar configuration on the south edge in output order; the ring, the
+ring clock and reset, and the test ports on the north edge of the west leg.
+
+Signals route on M1 to M7 at the top and on M1 to M5 in the partition,
+which is one layer below its limit, so that the top can cross the
+partition on M6 (horizontal) and M7 (vertical). The grid has M1 and M2
+rails, M5 and M6 straps, and an M8/M9 mesh at the top; the partition's
+grid ends in M7 straps, its power pins, which the top's M8 reaches by vias.
+The grid is fed at the chip's bumps on M9, taken as the strap segments
+under each bump pad, at a bump pitch of 50 um per rail. Static IR drop is
+at most 3% per rail, shared as 2.0% at the top and 1.0% in the partition.
 
 Power and IR drop
 -----------------

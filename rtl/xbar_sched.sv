@@ -1,7 +1,7 @@
 // Crossbar scheduler
 
 module xbar_sched #(
-  parameter int FALLBACK_ITERATIONS = 3
+  parameter int FALLBACK_ITERATIONS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -31,3 +31,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Ports that the locked budgets leave out: test, clock and reset inputs
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan shift at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,124 @@
+# Crossbar scheduler build
+
+include tools/tools.mk
+
+.PHONY: all synth place floorplan views groute cells check-floorplan early versions \
+	synth-merge_engine floorplan-merge_engine place-merge_engine views-merge_engine \
+	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched
+.DELETE_ON_ERROR:
+
+all: place
+
+# Each stage writes to a folder named by a hash of its inputs and of the stage before it, so a
+# fresh checkout with an old build/ starts again from the first stage whose inputs changed.
+key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-12)
+MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+RTL = $(sort $(wildcard rtl/*.sv))
+PARTITION_RTL = rtl/merge_engine.sv rtl/cycle_labeler.sv rtl/masked_sum.sv rtl/carry_save_tree.sv rtl/clock_gate.sv
+LAYOUT_COMMON = flow/asap7.tcl flow/scan_replace.tcl tools/tools.mk tools/layout_hooks.tcl
+
+# Partition stages
+ME = build/merge_engine
+ME_SYNTH := $(ME)/synth-$(call key,,$(PARTITION_RTL) constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc tools/synth.tcl tools/tools.mk)
+ME_FLOOR := $(ME)/floorplan-$(call key,$(ME_SYNTH),$(LAYOUT_COMMON) flow/merge_engine_floorplan.tcl)
+ME_PLACE := $(ME)/place-$(call key,$(ME_FLOOR),flow/place.tcl flow/scan_stitch.tcl constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc)
+ME_ROUTE := $(ME)/groute-$(call key,$(ME_PLACE),flow/global_route.tcl)
+ME_VIEWS := $(ME)/views-$(call key,$(ME_PLACE),flow/merge_engine_views.tcl constraints/merge_engine_view.sdc)
+
+$(ME_SYNTH)/synth.v:
+	mkdir -p $(@D)
+	$(call synthesize,merge_engine,constraints/merge_engine_func.sdc,$(@D),$(PARTITION_RTL))
+
+$(ME_FLOOR)/floorplan.odb: $(ME_SYNTH)/synth.v
+	mkdir -p $(@D)
+	$(call layout,flow/merge_engine_floorplan.tcl,$(@D)/floorplan.log,NETLIST=$< OUT=$(@D))
+
+$(ME_PLACE)/placed.odb: $(ME_FLOOR)/floorplan.odb
+	mkdir -p $(@D)
+	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M6 SCAN_CHAINS="clk 0 3")
+
+# One session a corner, so each view has its own corner's clock-to-output
+$(ME_VIEWS)/merge_engine.lef: $(ME_PLACE)/placed.odb
+	mkdir -p $(@D)
+	$(call layout,flow/merge_engine_views.tcl,$(@D)/views_tt.log,IN=$(<D) OUT=$(@D) CORNER=TT)
+	$(call layout,flow/merge_engine_views.tcl,$(@D)/views_ff.log,IN=$(<D) OUT=$(@D) CORNER=FF)
+	$(call layout,flow/merge_engine_views.tcl,$(@D)/views_ss.log,IN=$(<D) OUT=$(@D) CORNER=SS)
+
+$(ME_ROUTE)/routed_global.odb: $(ME_PLACE)/placed.odb
+	mkdir -p $(@D)
+	$(call layout,flow/global_route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M6)
+
+synth-merge_engine: $(ME_SYNTH)/synth.v
+	ln -sfn $(notdir $(ME_SYNTH))/synth.v $(ME)/synth.v
+floorplan-merge_engine: synth-merge_engine $(ME_FLOOR)/floorplan.odb
+	ln -sfn $(notdir $(ME_FLOOR))/floorplan.def $(ME)/floorplan.def
+place-merge_engine: floorplan-merge_engine $(ME_PLACE)/placed.odb
+	ln -sfn $(notdir $(ME_PLACE))/placed.def $(ME)/placed.def
+	ln -sfn $(notdir $(ME_PLACE))/placed.odb $(ME)/placed.odb
+groute-merge_engine: place-merge_engine $(ME_ROUTE)/routed_global.odb
+views-merge_engine: place-merge_engine $(ME_VIEWS)/merge_engine.lef
+	ln -sfn $(notdir $(ME_VIEWS))/merge_engine.lef $(ME)/merge_engine.lef
+	for corner in ss tt ff; do ln -sfn $(notdir $(ME_VIEWS))/merge_engine_$$corner.lib $(ME)/merge_engine_$$corner.lib; done
+
+# Top stages, with the partition as a block
+# FALLBACK_ITERATIONS, when given, overrides the RTL's value of the sizing parameter.
+TOP = build/xbar_sched
+TOP_PARAMETERS := $(if $(FALLBACK_ITERATIONS),parameter=FALLBACK_ITERATIONS=$(FALLBACK_ITERATIONS))
+TOP_SYNTH := $(TOP)/synth-$(call key,$(TOP_PARAMETERS),$(RTL) constraints/xbar_sched_func.sdc tools/synth.tcl tools/tools.mk)
+TOP_FLOOR := $(TOP)/floorplan-$(call key,$(TOP_SYNTH) $(ME_VIEWS),$(LAYOUT_COMMON) flow/xbar_sched_floorplan.tcl)
+TOP_PLACE := $(TOP)/place-$(call key,$(TOP_FLOOR),flow/place.tcl flow/scan_stitch.tcl constraints/xbar_sched_func.sdc)
+TOP_ROUTE := $(TOP)/groute-$(call key,$(TOP_PLACE),flow/global_route.tcl)
+TOP_BLOCKS = BLOCK_VIEWS="$(MACRO_LEF) $(MACRO_LIB) $(ME_VIEWS)/merge_engine.lef $(ME_VIEWS)/merge_engine_ss.lib"
+
+$(TOP_SYNTH)/synth.v:
+	mkdir -p $(@D)
+	$(call synthesize,xbar_sched,constraints/xbar_sched_func.sdc,$(@D),blackbox=merge_engine macro_lib=$(MACRO_LIB) $(TOP_PARAMETERS) $(RTL))
+
+$(TOP_FLOOR)/floorplan.odb: $(TOP_SYNTH)/synth.v $(ME_VIEWS)/merge_engine.lef
+	mkdir -p $(@D)
+	$(call layout,flow/xbar_sched_floorplan.tcl,$(@D)/floorplan.log,NETLIST=$< OUT=$(@D) $(TOP_BLOCKS))
+
+$(TOP_PLACE)/placed.odb: $(TOP_FLOOR)/floorplan.odb
+	mkdir -p $(@D)
+	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/xbar_sched_func.sdc TOP_SIGNAL_LAYER=M7 SCAN_CHAINS="ring_clk 0 0 clk 1 7" $(TOP_BLOCKS))
+
+$(TOP_ROUTE)/routed_global.odb: $(TOP_PLACE)/placed.odb
+	mkdir -p $(@D)
+	$(call layout,flow/global_route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) SDC=constraints/xbar_sched_func.sdc TOP_SIGNAL_LAYER=M7 $(TOP_BLOCKS))
+
+synth-xbar_sched: $(TOP_SYNTH)/synth.v
+	ln -sfn $(notdir $(TOP_SYNTH))/synth.v $(TOP)/synth.v
+floorplan-xbar_sched: synth-xbar_sched views-merge_engine $(TOP_FLOOR)/floorplan.odb
+	ln -sfn $(notdir $(TOP_FLOOR))/floorplan.def $(TOP)/floorplan.def
+place-xbar_sched: floorplan-xbar_sched $(TOP_PLACE)/placed.odb
+	ln -sfn $(notdir $(TOP_PLACE))/placed.def $(TOP)/placed.def
+	ln -sfn $(notdir $(TOP_PLACE))/placed.odb $(TOP)/placed.odb
+
+groute-xbar_sched: place-xbar_sched $(TOP_ROUTE)/routed_global.odb
+
+# Groups
+synth: synth-merge_engine synth-xbar_sched
+floorplan: floorplan-merge_engine floorplan-xbar_sched
+place: place-merge_engine place-xbar_sched
+views: views-merge_engine
+groute: groute-merge_engine groute-xbar_sched
+
+# Cells by unit and level at synthesis
+cells: synth
+	python3 flow/count_cells.py $(ME)/synth.v $(TOP)/synth.v
+
+# Floorplan and placement targets
+CHECK_LEFS = BLOCK_LEFS="$(MACRO_LEF) $(ME)/merge_engine.lef"
+check-floorplan: place
+	LEVEL=merge_engine STAGE=floorplan DEF=$(ME)/floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl
+	LEVEL=merge_engine STAGE=placed DEF=$(ME)/placed.def openroad -no_splash -exit flow/check_floorplan.tcl
+	LEVEL=xbar_sched STAGE=floorplan DEF=$(TOP)/floorplan.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
+	LEVEL=xbar_sched STAGE=placed DEF=$(TOP)/placed.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
+
+# Constraints and taps before routing
+early: place
+	signoff run signoff/merge_engine.toml --early $(ME)/placed.def
+	signoff run signoff/xbar_sched.toml --early $(TOP)/placed.def
+
+versions: tool-versions
