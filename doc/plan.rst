@@ -204,8 +204,9 @@ level               contents
 Every signal across the boundary comes from a register on one side, and
 the partition registers its inputs at its edge before any deep logic: the
 INC bundle, the A' copy it uses from c8, and its reset. Only ``cand_input``
-(the loop's entry in c7), the candidate counts and the DEC bundle reach
-logic directly, each through at most one compare or multiplexer level.
+(the loop's entry in c7, one 32:1 multiplexer), the candidate counts, the
+DEC bundle (one 5-bit compare) and ``merge_abandon``, which must stop a
+decision in its own cycle, reach logic directly.
 The partition's ports, with the cycle in which each is valid (slot t), are:
 
 ================== ===== ====== ========== ===================================================

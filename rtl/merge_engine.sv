@@ -29,6 +29,9 @@ module merge_engine (
   // Rows of each sum held between its two cycles
   localparam int CUT_ROWS = 4;
 
+  // Local reset
+  logic        reset_n;
+
   // Slot token and decision
   logic [14:8] live;
   logic        decide;
@@ -38,9 +41,12 @@ module merge_engine (
   logic [4:0]  matched_output [32];
   logic [4:0]  matched_input [32];
 
-  // Arrival candidate as presented
-  logic [4:0]  candidate_port [32];
+  // Arrival candidate as presented in c7, and the copy used from c8
   logic [4:0]  candidate_input [32];
+  logic [4:0]  arrival_port [32];
+  logic [4:0]  arrival_input [32];
+  logic [31:0] arrival_en_in;
+  logic [31:0] arrival_en_out;
 
   // Weight registers
   logic [19:0] weight [32];
@@ -49,6 +55,11 @@ module merge_engine (
   logic [19:0] candidate_updated [32];
   logic [31:0] weight_nonzero;
   logic [31:0] candidate_nonzero;
+
+  // INC bundle held at the boundary
+  logic        increment_pending;
+  logic [31:0] increment_valid;
+  logic [4:0]  increment_dest [32];
 
   // Increment and decrement hits
   logic [31:0] increment_kept;
@@ -75,6 +86,8 @@ module merge_engine (
 
   // Gated clocks
   logic start_clk;
+  logic mask_clk;
+  logic increment_clk;
   logic difference_clk;
   logic sign_clk;
   logic decision_clk;
@@ -89,15 +102,20 @@ module merge_engine (
   assign scan_out = 4'b0000;
 
   for (genvar n = 0; n < 32; n++) begin : g_view
-    assign candidate_port[n] = cand_port[5*n +: 5];
     assign candidate_input[n] = cand_input[5*n +: 5];
     assign perm_port[5*n +: 5] = matched_output[n];
     assign perm_input[5*n +: 5] = matched_input[n];
   end
 
+  // Register the reset at the edge
+  // The partition's reset is one cycle later than the top's, so that rst_n reaches a single flop.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Track the slot from c7 to c14
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       live <= '0;
     end else begin
       live <= {live[13:8], merge_start} & {7{~merge_abandon}};
@@ -112,6 +130,7 @@ module merge_engine (
     assign successor[5*i +: 5] = candidate_input[matched_output[i]];
   end
 
+  // Copy A', A'^-1 and the slot's enables at the end of c7
   clock_gate u_start_gate (
     .clk(clk),
     .enable(merge_start),
@@ -119,11 +138,27 @@ module merge_engine (
     .gated_clk(start_clk)
   );
 
-  // Mask the edges of disabled ports
   always_ff @(posedge start_clk) begin
     for (int i = 0; i < 32; i++) begin
-      enable_kept[i] <= slot_en_in[i] & slot_en_out[matched_output[i]];
-      enable_arrival[i] <= slot_en_in[i] & slot_en_out[candidate_port[i]];
+      arrival_port[i] <= cand_port[5*i +: 5];
+      arrival_input[i] <= candidate_input[i];
+    end
+    arrival_en_in <= slot_en_in;
+    arrival_en_out <= slot_en_out;
+  end
+
+  // Mask the edges of disabled ports in c8
+  clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(live[8]),
+    .scan_en(scan_en),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      enable_kept[i] <= arrival_en_in[i] & arrival_en_out[matched_output[i]];
+      enable_arrival[i] <= arrival_en_in[i] & arrival_en_out[arrival_port[i]];
     end
   end
 
@@ -136,7 +171,7 @@ module merge_engine (
     .led_by(led_by)
   );
 
-  // Take the differences e(i) = ws(i) - wa(i) in c11, before the increments land
+  // Take the differences e(i) = ws(i) - wa(i) in c11, before the next slot's increments land
   clock_gate u_difference_gate (
     .clk(clk),
     .enable(live[11]),
@@ -186,17 +221,40 @@ module merge_engine (
     assign take_output[o] = take_input[matched_input[o]];
   end
 
+  // Register the INC bundle at the edge, to be applied in the next cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      increment_pending <= 1'b0;
+    end else begin
+      increment_pending <= inc_apply;
+    end
+  end
+
+  clock_gate u_increment_gate (
+    .clk(clk),
+    .enable(inc_apply),
+    .scan_en(scan_en),
+    .gated_clk(increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    increment_valid <= inc_valid;
+    for (int i = 0; i < 32; i++) begin
+      increment_dest[i] <= inc_dest[5*i +: 5];
+    end
+  end
+
   // Find the increments and decrements that hit each register
   for (genvar i = 0; i < 32; i++) begin : g_hit
-    assign increment_kept[i] = inc_apply & inc_valid[i] & (inc_dest[5*i +: 5] == matched_output[i]);
-    assign increment_arrival[i] = inc_apply & inc_valid[i] & (inc_dest[5*i +: 5] == candidate_port[i]);
+    assign increment_kept[i] = increment_pending & increment_valid[i] & (increment_dest[i] == matched_output[i]);
+    assign increment_arrival[i] = increment_pending & increment_valid[i] & (increment_dest[i] == arrival_port[i]);
     assign decrement_kept[i] = decrement_pending & decrement_hit_kept[i];
     assign decrement_arrival[i] = decrement_pending & decrement_hit_arrival[i];
   end
 
   // Step each count by one, holding at 2^20-1 and at zero
   // The bits that a step flips come from the registers alone and are written as gates, so
-  // synthesis builds no carry chain behind the late hits, which only pick the flips.
+  // synthesis builds no carry chain behind the hits, which only pick the flips.
   for (genvar i = 0; i < 32; i++) begin : g_step
     logic        weight_up;
     logic        weight_down;
@@ -235,14 +293,14 @@ module merge_engine (
   // Update W on increments, decrements and the decision
   clock_gate u_weight_gate (
     .clk(clk),
-    .enable(inc_apply | decrement_pending | decide | ~rst_n),
+    .enable(increment_pending | decrement_pending | decide | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(weight_clk)
   );
 
   always_ff @(posedge weight_clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         weight[i] <= '0;
       end else if (decide & take_input[i]) begin
         weight[i] <= candidate_updated[i];
@@ -255,14 +313,14 @@ module merge_engine (
   // Load CA from the completion reads at the end of c10, then update it
   clock_gate u_candidate_gate (
     .clk(clk),
-    .enable(live[10] | inc_apply | decrement_pending | ~rst_n),
+    .enable(live[10] | increment_pending | decrement_pending | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         candidate_weight[i] <= '0;
       end else if (live[10]) begin
         candidate_weight[i] <= cand_count[20*i +: 20];
@@ -273,9 +331,9 @@ module merge_engine (
   end
 
   // Register the DEC bundle as hits on W and CA, and the map's nonzero flags
-  // The hits are compared a cycle before they land, against S and A', which both hold until then.
+  // The hits are compared a cycle before they land, against S and the A' copy, which both hold until then.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       decrement_pending <= 1'b0;
     end else begin
       decrement_pending <= dec_apply;
@@ -284,20 +342,20 @@ module merge_engine (
 
   clock_gate u_decrement_gate (
     .clk(clk),
-    .enable(dec_apply | ~rst_n),
+    .enable(dec_apply | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(decrement_clk)
   );
 
   always_ff @(posedge decrement_clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         decrement_hit_kept[i] <= 1'b0;
         decrement_hit_arrival[i] <= 1'b0;
         dec_nonzero[i] <= 1'b0;
       end else begin
         decrement_hit_kept[i] <= dec_valid[i] & (dec_port[5*i +: 5] == matched_output[i]);
-        decrement_hit_arrival[i] <= dec_valid[i] & (dec_port[5*i +: 5] == candidate_port[i]);
+        decrement_hit_arrival[i] <= dec_valid[i] & (dec_port[5*i +: 5] == arrival_port[i]);
         dec_nonzero[i] <= dec_valid[i] & (dec_port[5*i +: 5] == matched_output[i]) & (|weight[i][19:1]);
       end
     end
@@ -307,23 +365,23 @@ module merge_engine (
   // These registers hold through their gate, whose only enables are the decision and reset.
   clock_gate u_decision_gate (
     .clk(clk),
-    .enable(decide | ~rst_n),
+    .enable(decide | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(decision_clk)
   );
 
   always_ff @(posedge decision_clk) begin
     for (int n = 0; n < 32; n++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         matched_output[n] <= 5'(n);
         matched_input[n] <= 5'(n);
         perm_issued[n] <= 1'b0;
         perm_out_issued[n] <= 1'b0;
       end else begin
-        matched_output[n] <= take_input[n] ? candidate_port[n] : matched_output[n];
-        matched_input[n] <= take_output[n] ? candidate_input[n] : matched_input[n];
+        matched_output[n] <= take_input[n] ? arrival_port[n] : matched_output[n];
+        matched_input[n] <= take_output[n] ? arrival_input[n] : matched_input[n];
         perm_issued[n] <= take_input[n] ? issue_arrival[n] : issue_kept[n];
-        perm_out_issued[n] <= take_output[n] ? issue_arrival[candidate_input[n]] : issue_kept[matched_input[n]];
+        perm_out_issued[n] <= take_output[n] ? issue_arrival[arrival_input[n]] : issue_kept[matched_input[n]];
       end
     end
   end
@@ -332,11 +390,11 @@ module merge_engine (
   // CA is checked only while its slot is in flight, because a slot that was abandoned or never
   // started leaves it stale, and its decrements are then held at zero instead.
   for (genvar i = 0; i < 32; i++) begin : g_check
-    a_inverse : assert property (@(posedge clk) disable iff (!rst_n)
+    a_inverse : assert property (@(posedge clk) disable iff (!reset_n)
       matched_input[matched_output[i]] == 5'(i));
-    a_weight_floor : assert property (@(posedge clk) disable iff (!rst_n)
+    a_weight_floor : assert property (@(posedge clk) disable iff (!reset_n)
       decrement_kept[i] |-> weight[i] != '0);
-    a_candidate_floor : assert property (@(posedge clk) disable iff (!rst_n)
+    a_candidate_floor : assert property (@(posedge clk) disable iff (!reset_n)
       (decrement_arrival[i] & candidate_current) |-> candidate_weight[i] != '0);
   end
 
