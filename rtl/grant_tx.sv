@@ -26,7 +26,10 @@ module grant_tx (
 );
 
   logic         present;
+  logic         bank_load;
   logic         grant_clk;
+  logic         crossbar_clk;
+  logic         decrement_clk;
   logic [159:0] gnt_field;
   logic [159:0] xbar_field;
   logic [31:0]  gnt_valid_next;
@@ -37,15 +40,33 @@ module grant_tx (
   logic [31:0]  xbar_parity_next;
 
   // Present a live slot's grants from c21, and clear them after c28
-  // The bank is clocked at the end of c20 of a live slot, at the end of c28
-  // of the presented one, and in reset. Otherwise it holds.
+  // The banks are clocked at the end of c20 of a live slot, at the end of c28
+  // of the presented one, and in reset. Otherwise they hold.
   assign present = rst_n & slot_live[20] & ~abandon;
+  assign bank_load = present | slot_live[28] | ~rst_n;
 
+  // Gate each bank on its own
+  // The grant bank stands by the west pins, the crossbar bank by the south pins
+  // and the copy for the partition and the counters between them.
   clock_gate u_grant_gate (
     .clk       (clk),
-    .enable    (present | slot_live[28] | ~rst_n),
+    .enable    (bank_load),
     .scan_en   (scan_en),
     .gated_clk (grant_clk)
+  );
+
+  clock_gate u_crossbar_gate (
+    .clk       (clk),
+    .enable    (bank_load),
+    .scan_en   (scan_en),
+    .gated_clk (crossbar_clk)
+  );
+
+  clock_gate u_decrement_gate (
+    .clk       (clk),
+    .enable    (bank_load),
+    .scan_en   (scan_en),
+    .gated_clk (decrement_clk)
   );
 
   // Merge the issued S edges with the fallback matches
@@ -68,9 +89,20 @@ module grant_tx (
     gnt_valid <= gnt_valid_next;
     gnt_port <= gnt_port_next;
     gnt_parity <= gnt_parity_next;
+  end
+
+  always_ff @(posedge crossbar_clk) begin
     xbar_valid <= xbar_valid_next;
     xbar_input <= xbar_input_next;
     xbar_parity <= xbar_parity_next;
+  end
+
+  // Copy the grants into the DEC bundle
+  // It loads with the grant bank and always equals it, so that the partition's
+  // and the counters' loads do not pull the port registers from their pins.
+  always_ff @(posedge decrement_clk) begin
+    dec_valid <= gnt_valid_next;
+    dec_port <= gnt_port_next;
   end
 
   // Tell the partition in c21 that grants are presented
@@ -78,10 +110,9 @@ module grant_tx (
     dec_apply <= present;
   end
 
-  assign dec_valid = gnt_valid;
-  assign dec_port = gnt_port;
+  // Check the matching as presented, and the copy against it
+  assert property (@(posedge clk) disable iff (!rst_n) dec_valid == gnt_valid && dec_port == gnt_port);
 
-  // Check the matching as presented
   for (genvar j = 0; j < 32; j++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
                      present |-> !(perm_issued[j] && fallback_valid[j]) && !(perm_out_issued[j] && fallback_out_valid[j]));

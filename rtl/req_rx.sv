@@ -30,10 +30,9 @@ module req_rx (
   logic [31:0] output_on;
   logic [31:0] accept_next;
   logic [31:0] drop_next;
-  logic [1:0]  drop_sum2 [16];
-  logic [2:0]  drop_sum4 [8];
-  logic [3:0]  drop_sum8 [4];
-  logic [4:0]  drop_sum16 [2];
+  logic [31:0] dropped;
+  logic [3:0]  group_next [4];
+  logic [3:0]  group_dropped [4];
 
   // Sample the request ports every cycle
   always_ff @(posedge clk) begin
@@ -90,29 +89,41 @@ module req_rx (
     accept_dest <= port_dest;
   end
 
-  // Count the dropped requests
+  // Register the dropped requests at the end of c1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+      request_parity_error <= 1'b0;
+    end else begin
+      dropped <= drop_next;
+      request_parity_error <= |(offered & ~parity_good);
+    end
+  end
+
+  // Count them by groups of eight ports in c2, then in all in c3
+  // The count reaches DROP_COUNT two cycles after the checks. Each group adds
+  // only its own stretch of the west edge, so no cycle holds both the adder
+  // tree and the wire along the edge.
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      drop_sum2[j] = 2'(drop_next[2*j]) + 2'(drop_next[2*j + 1]);
-    end
-    for (int j = 0; j < 8; j++) begin
-      drop_sum4[j] = 3'(drop_sum2[2*j]) + 3'(drop_sum2[2*j + 1]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      drop_sum8[j] = 4'(drop_sum4[2*j]) + 4'(drop_sum4[2*j + 1]);
-    end
-    for (int j = 0; j < 2; j++) begin
-      drop_sum16[j] = 5'(drop_sum8[2*j]) + 5'(drop_sum8[2*j + 1]);
+    for (int g = 0; g < 4; g++) begin
+      group_next[g] = '0;
+      for (int b = 0; b < 8; b++) begin
+        group_next[g] = group_next[g] + 4'(dropped[8*g + b]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        group_dropped[g] <= '0;
+      end
       drop_increment <= '0;
-      request_parity_error <= 1'b0;
     end else begin
-      drop_increment <= 6'(drop_sum16[0]) + 6'(drop_sum16[1]);
-      request_parity_error <= |(offered & ~parity_good);
+      for (int g = 0; g < 4; g++) begin
+        group_dropped[g] <= group_next[g];
+      end
+      drop_increment <= 6'(group_dropped[0]) + 6'(group_dropped[1]) + 6'(group_dropped[2]) + 6'(group_dropped[3]);
     end
   end
 

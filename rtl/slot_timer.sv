@@ -7,59 +7,94 @@ module slot_timer (
   input  logic        ready,
   output logic [28:1] slot_live,
   output logic        abandon,
+  output logic        partition_abandon,
   output logic [2:0]  slot_phase,
   output logic [4:0]  tie_pointer,
   output logic        strobe_error
 );
 
-  logic strobe_taken;
-  logic aligned;
-  logic slot_begins;
-  logic out_of_phase;
+  logic       strobe_seen;
+  logic       ready_seen;
+  logic       strobe_taken;
+  logic       aligned;
+  logic       aligned_before;
+  logic [2:0] phase_run;
+  logic       begin_aligned;
+  logic       begin_on_strobe;
+  logic       abandon_armed;
 
-  // Ignore the strobe until the counters are zeroed
-  assign strobe_taken = slot_start & ready;
+  // Register the strobe at its port
+  // Everything that the strobe changes in the next cycle is rebuilt below from
+  // this flop and terms prepared a cycle earlier, one or two gates deep, so the
+  // pin reaches only this flop and the partition's abandon flop.
+  always_ff @(posedge clk) begin
+    strobe_seen <= slot_start;
+  end
 
-  // Start slot 0 at the first strobe, then one slot every 8 cycles
-  assign slot_begins = aligned ? (slot_phase == 3'd0) : strobe_taken;
-  assign out_of_phase = strobe_taken & aligned & (slot_phase != 3'd0);
+  // Rebuild this cycle's outputs
+  assign strobe_taken = strobe_seen & ready_seen;
+  assign aligned = aligned_before | strobe_taken;
+  assign slot_phase = strobe_taken ? 3'd1 : phase_run;
+  assign slot_live[1] = begin_aligned | (begin_on_strobe & strobe_seen);
+  assign abandon = abandon_armed & strobe_seen;
 
-  // Count the phase, restarting it at every strobe taken
-  // The strobe port feeds this logic straight from the pin, so the phase, the
-  // first token and the abandon flag are all registers in the next cycle.
+  // Prepare the terms for a strobe in this cycle
+  // The first strobe taken after the counters are zeroed starts slot 0. When
+  // aligned, a slot starts after every phase 0, and a strobe in another phase
+  // abandons the slots in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_phase <= 3'd0;
-      aligned <= 1'b0;
+      ready_seen <= 1'b0;
+      aligned_before <= 1'b0;
+      phase_run <= 3'd0;
+      begin_aligned <= 1'b0;
+      begin_on_strobe <= 1'b0;
+      abandon_armed <= 1'b0;
     end else begin
-      slot_phase <= strobe_taken ? 3'd1 : slot_phase + 3'd1;
-      aligned <= aligned | strobe_taken;
+      ready_seen <= ready;
+      aligned_before <= aligned;
+      phase_run <= slot_phase + 3'd1;
+      begin_aligned <= aligned & (slot_phase == 3'd0);
+      begin_on_strobe <= ~aligned & ready;
+      abandon_armed <= aligned & ready & (slot_phase != 3'd0);
+    end
+  end
+
+  // Register the abandon for the partition
+  // The partition uses its abandon input without a register of its own, so this
+  // copy takes the pin through one gate and equals abandon in every cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partition_abandon <= 1'b0;
+    end else begin
+      partition_abandon <= slot_start & aligned & ready & (slot_phase != 3'd0);
     end
   end
 
   // Shift the slot tokens, clearing stages 1 to 20 at an abandon
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_live <= '0;
-      abandon <= 1'b0;
+      slot_live[28:2] <= '0;
     end else begin
-      slot_live[1] <= slot_begins;
       slot_live[21:2] <= slot_live[20:1] & ~{20{abandon}};
       slot_live[28:22] <= slot_live[27:21];
-      abandon <= out_of_phase;
     end
   end
 
   // Number the started slots
-  // The pointer resets to 31, so that slot 0 gets pointer 0.
+  // The pointer resets to 31 and counts at the end of c1, so each slot reads its
+  // own number from c2 to c9, and slot 0 gets pointer 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tie_pointer <= '1;
-    end else if (slot_begins) begin
+    end else if (slot_live[1]) begin
       tie_pointer <= tie_pointer + 5'd1;
     end
   end
 
   assign strobe_error = abandon;
+
+  // Check that a slot's c1 is always phase 1
+  assert property (@(posedge clk) disable iff (!rst_n) slot_live[1] |-> slot_phase == 3'd1);
 
 endmodule

@@ -31,10 +31,20 @@ module xbar_sched #(
   // Resets
   logic          core_rst_n;
   logic          ring_side_rst_n;
+  logic          timer_rst_n;
+  logic          receiver_rst_n;
+  logic          counter_rst_n;
+  logic          matcher_rst_n;
+  logic          slot_config_rst_n;
+  logic          partition_rst_n;
+  logic          fallback_rst_n;
+  logic          grant_rst_n;
+  logic          register_rst_n;
 
   // Slot timing
   logic [28:1]   slot_live;
   logic          abandon;
+  logic          partition_abandon;
   logic [2:0]    slot_phase;
   logic [4:0]    tie_pointer;
   logic          strobe_error;
@@ -122,21 +132,38 @@ module xbar_sched #(
     .rst_n_sync  (ring_side_rst_n)
   );
 
+  // Copy the core reset for each unit
+  // The synchronizer drives only these flops, and every unit of this level
+  // leaves reset in the same cycle, one after the synchronizer. The partition's
+  // copy stands by its reset pin, and the partition registers it once more.
+  always_ff @(posedge clk) begin
+    timer_rst_n <= core_rst_n;
+    receiver_rst_n <= core_rst_n;
+    counter_rst_n <= core_rst_n;
+    matcher_rst_n <= core_rst_n;
+    slot_config_rst_n <= core_rst_n;
+    partition_rst_n <= core_rst_n;
+    fallback_rst_n <= core_rst_n;
+    grant_rst_n <= core_rst_n;
+    register_rst_n <= core_rst_n;
+  end
+
   slot_timer u_slot_timer (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .slot_start   (slot_start),
-    .ready        (ready),
-    .slot_live    (slot_live),
-    .abandon      (abandon),
-    .slot_phase   (slot_phase),
-    .tie_pointer  (tie_pointer),
-    .strobe_error (strobe_error)
+    .clk               (clk),
+    .rst_n             (timer_rst_n),
+    .slot_start        (slot_start),
+    .ready             (ready),
+    .slot_live         (slot_live),
+    .abandon           (abandon),
+    .partition_abandon (partition_abandon),
+    .slot_phase        (slot_phase),
+    .tie_pointer       (tie_pointer),
+    .strobe_error      (strobe_error)
   );
 
   req_rx u_req_rx (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (receiver_rst_n),
     .scan_en              (scan_en),
     .req_valid            (req_valid),
     .req_dest             (req_dest),
@@ -157,16 +184,17 @@ module xbar_sched #(
 
   voq_counters u_voq_counters (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (counter_rst_n),
     .scan_en               (scan_en),
     .slot_live             (slot_live),
+    .abandon               (abandon),
     .slot_phase            (slot_phase),
     .port_dest             (port_dest),
     .accept_valid          (accept_valid),
     .accept_dest           (accept_dest),
     .cand_port             (cand_port),
-    .gnt_valid             (gnt_valid),
-    .gnt_port              (gnt_port),
+    .gnt_valid             (dec_valid),
+    .gnt_port              (dec_port),
     .dec_nonzero           (dec_nonzero),
     .readback_request      (readback_request),
     .readback_input        (readback_input),
@@ -184,7 +212,7 @@ module xbar_sched #(
 
   arrival_matcher u_arrival_matcher (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (matcher_rst_n),
     .scan_en      (scan_en),
     .slot_live    (slot_live),
     .tie_pointer  (tie_pointer),
@@ -197,7 +225,7 @@ module xbar_sched #(
 
   slot_config_pipeline u_slot_config (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (slot_config_rst_n),
     .scan_en             (scan_en),
     .slot_live           (slot_live),
     .slot_en_in          (slot_en_in),
@@ -213,9 +241,9 @@ module xbar_sched #(
 
   merge_engine u_merge (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n),
     .merge_start     (slot_live[7]),
-    .merge_abandon   (abandon),
+    .merge_abandon   (partition_abandon),
     .cand_port       (cand_port),
     .cand_input      (cand_input),
     .cand_count      (cand_count),
@@ -241,7 +269,7 @@ module xbar_sched #(
     .ITERATIONS (FALLBACK_ITERATIONS)
   ) u_fallback_matcher (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (fallback_rst_n),
     .scan_en            (scan_en),
     .slot_live          (slot_live),
     .abandon            (abandon),
@@ -259,7 +287,7 @@ module xbar_sched #(
 
   grant_tx u_grant_tx (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (grant_rst_n),
     .scan_en            (scan_en),
     .slot_live          (slot_live),
     .abandon            (abandon),
@@ -301,7 +329,7 @@ module xbar_sched #(
 
   config_regs u_config_regs (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (register_rst_n),
     .scan_en               (scan_en),
     .transfer_request      (transfer_request),
     .transfer_write        (transfer_write),
