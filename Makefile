@@ -4,7 +4,7 @@ include tools/tools.mk
 
 .PHONY: all synth place floorplan views groute cells check-floorplan early versions \
 	synth-merge_engine floorplan-merge_engine place-merge_engine views-merge_engine \
-	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched
+	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched pictures
 .DELETE_ON_ERROR:
 
 all: place
@@ -16,7 +16,7 @@ MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 MACRO_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 RTL = $(sort $(wildcard rtl/*.sv))
 PARTITION_RTL = rtl/merge_engine.sv rtl/cycle_labeler.sv rtl/masked_sum.sv rtl/carry_save_tree.sv rtl/clock_gate.sv
-LAYOUT_COMMON = flow/asap7.tcl flow/scan_replace.tcl tools/tools.mk tools/layout_hooks.tcl
+LAYOUT_COMMON = flow/asap7.tcl flow/scan_replace.tcl flow/floorplan_settings.tcl tools/tools.mk tools/layout_hooks.tcl
 
 # Partition stages
 ME = build/merge_engine
@@ -36,7 +36,7 @@ $(ME_FLOOR)/floorplan.odb: $(ME_SYNTH)/synth.v
 
 $(ME_PLACE)/placed.odb: $(ME_FLOOR)/floorplan.odb
 	mkdir -p $(@D)
-	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M6 SCAN_CHAINS="clk 0 3")
+	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5 SCAN_CHAINS="clk 0 3")
 
 # One session a corner, so each view has its own corner's clock-to-output
 $(ME_VIEWS)/merge_engine.lef: $(ME_PLACE)/placed.odb
@@ -47,7 +47,7 @@ $(ME_VIEWS)/merge_engine.lef: $(ME_PLACE)/placed.odb
 
 $(ME_ROUTE)/routed_global.odb: $(ME_PLACE)/placed.odb
 	mkdir -p $(@D)
-	$(call layout,flow/global_route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M6)
+	$(call layout,flow/global_route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5)
 
 synth-merge_engine: $(ME_SYNTH)/synth.v
 	ln -sfn $(notdir $(ME_SYNTH))/synth.v $(ME)/synth.v
@@ -109,12 +109,19 @@ cells: synth
 	python3 flow/count_cells.py $(ME)/synth.v $(TOP)/synth.v
 
 # Floorplan and placement targets
-CHECK_LEFS = BLOCK_LEFS="$(MACRO_LEF) $(ME)/merge_engine.lef"
+BLOCK_LEF_FILES = $(MACRO_LEF) $(ME)/merge_engine.lef
+CHECK_LEFS = BLOCK_LEFS="$(BLOCK_LEF_FILES)"
 check-floorplan: place
 	LEVEL=merge_engine STAGE=floorplan DEF=$(ME)/floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl
 	LEVEL=merge_engine STAGE=placed DEF=$(ME)/placed.def openroad -no_splash -exit flow/check_floorplan.tcl
 	LEVEL=xbar_sched STAGE=floorplan DEF=$(TOP)/floorplan.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
 	LEVEL=xbar_sched STAGE=placed DEF=$(TOP)/placed.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
+
+# Pictures of the placed levels for the run records, cells coloured by unit
+CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+pictures: place views-merge_engine
+	python3 flow/layout_picture.py --def $(TOP)/placed.def --lef $(CELL_LEFS) $(BLOCK_LEF_FILES) --png runs/xbar_sched_placed.png
+	python3 flow/layout_picture.py --def $(ME)/placed.def --lef $(CELL_LEFS) --png runs/merge_engine_placed.png --width 400
 
 # Constraints and taps before routing
 early: place

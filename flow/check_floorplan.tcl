@@ -11,6 +11,7 @@ foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] {
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
+source flow/floorplan_settings.tcl
 set failures 0
 
 # Report one finding, and count it when it fails
@@ -94,8 +95,18 @@ set utilization [expr {100.0 * ($cell_area + $block_area) / $core_area}]
 judge [expr {$slvt <= 0.35 * $cells}] [format "SLVT cells %.1f%% of %d (35%% at most)" [expr {100.0 * $slvt / max($cells, 1)}] $cells]
 
 # A floorplan starts at 56%; placement, repair and the clock tree may take it to 70%
+# The top's die is taller than 56% gives where the partition, its north channel and the least
+# elbow band set its height, and utilization is then lower.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
-if {$stage eq "floorplan"} {
+set set_by_partition 0
+if {$partition ne "NULL"} {
+    set partition_box [$partition getBBox]
+    set least_height [expr {round(1000 * (2 * $top_margin + $elbow_least + $channel)) + [$partition_box getDY]}]
+    set set_by_partition [expr {$die_height <= $least_height + round(1000 * $row_height)}]
+}
+if {$stage eq "floorplan" && $set_by_partition} {
+    judge [expr {$utilization <= 59.0}] [format "utilization over the L %.1f%% at the floorplan, die height set by the partition (56%% planned)" $utilization]
+} elseif {$stage eq "floorplan"} {
     judge [expr {abs($utilization - 56.0) <= 3.0}] [format "utilization over the L %.1f%% at the floorplan (56%% planned, within 3 points)" $utilization]
 } else {
     judge [expr {$utilization <= 70.0}] [format "utilization over the L %.1f%% after placement (70%% at most)" $utilization]
@@ -137,8 +148,9 @@ proc pin_place {name} {
     return {}
 }
 
-# Check that the ports of a pattern lie on one edge, in rising order along it where asked
-proc check_side {pattern edge {ordered 0}} {
+# Check that the ports of a pattern lie on the edges given, in rising bit order where asked
+# Over several edges the order runs along them as listed (south then east: round the corner).
+proc check_side {pattern edges {ordered 0}} {
     global block die_width die_height
     set places {}
     foreach bterm [$block getBTerms] {
@@ -150,25 +162,36 @@ proc check_side {pattern edge {ordered 0}} {
         lappend places [list $bit {*}[pin_place $name]]
     }
     set wrong 0
+    set path {}
     foreach place $places {
         lassign $place bit x y
-        switch $edge {
-            west { set on [expr {$x <= 200}] }
-            east { set on [expr {$x >= $die_width - 200}] }
-            south { set on [expr {$y <= 200}] }
-            north { set on [expr {$y >= $die_height - 200}] }
+        set offset 0
+        set along ""
+        foreach edge $edges {
+            switch $edge {
+                west { set on [expr {$x <= 200}]; set position $y; set length $die_height }
+                east { set on [expr {$x >= $die_width - 200}]; set position $y; set length $die_height }
+                south { set on [expr {$y <= 200}]; set position $x; set length $die_width }
+                north { set on [expr {$y >= $die_height - 200}]; set position $x; set length $die_width }
+            }
+            if {$on} {
+                set along [expr {$offset + $position}]
+                break
+            }
+            incr offset $length
         }
-        if {!$on} { incr wrong }
+        if {$along eq ""} { incr wrong }
+        lappend path [list $bit $along]
     }
-    judge [expr {[llength $places] > 0 && $wrong == 0}] "$pattern on the $edge edge ([llength $places] pins, $wrong elsewhere)"
-    if {$ordered} {
-        set along [expr {$edge in {west east} ? 2 : 1}]
-        set sorted [lsort -integer -index 0 $places]
+    set where [join $edges " and "]
+    judge [expr {[llength $places] > 0 && $wrong == 0}] "$pattern on the $where edge ([llength $places] pins, $wrong elsewhere)"
+    if {$ordered && $wrong == 0} {
+        set sorted [lsort -integer -index 0 $path]
         set backwards 0
         for {set i 1} {$i < [llength $sorted]} {incr i} {
-            if {[lindex $sorted $i $along] < [lindex $sorted [expr {$i - 1}] $along]} { incr backwards }
+            if {[lindex $sorted $i 1] < [lindex $sorted [expr {$i - 1}] 1]} { incr backwards }
         }
-        judge [expr {$backwards == 0}] "$pattern in bit order along the $edge edge"
+        judge [expr {$backwards == 0}] "$pattern in bit order along the $where edge"
     }
 }
 
@@ -184,10 +207,10 @@ if {$level eq "xbar_sched"} {
     }
     judge [expr {$on_notch == 0}] "no pin on the notch's edges ($on_notch found)"
 } else {
-    foreach bus {cand_count inc_valid inc_dest dec_nonzero} { check_side $bus west 1 }
-    foreach bus {cand_port cand_input slot_en_in slot_en_out} { check_side $bus east 1 }
+    foreach bus {cand_count inc_valid inc_dest dec_valid dec_port dec_nonzero} { check_side $bus west 1 }
+    foreach bus {cand_port cand_input slot_en_in slot_en_out} { check_side $bus south 1 }
     foreach port {scan_*} { check_side $port north }
-    foreach bus {perm_port perm_input perm_issued perm_out_issued dec_valid dec_port} { check_side $bus south 1 }
+    foreach bus {perm_port perm_input perm_issued perm_out_issued} { check_side $bus {south east} 1 }
 }
 
 # Macros: counters mirrored so their pins face east, in groups rising by port pair
@@ -196,7 +219,7 @@ if {$level eq "xbar_sched"} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
         regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index
-        lappend counters [list $index [$inst getOrient] {*}[$inst getLocation]]
+        lappend counters [list $index [$inst getOrient] {*}[$inst getLocation] [[$inst getBBox] xMax]]
     }
     set unmirrored [llength [lsearch -all -not -index 1 $counters MY]]
     judge [expr {[llength $counters] == 16 && $unmirrored == 0}] "16 counter macros mirrored MY, pins east ($unmirrored otherwise)"
@@ -206,14 +229,47 @@ if {$level eq "xbar_sched"} {
         if {[lindex $sorted $k 3] <= [lindex $sorted [expr {$k - 2}] 3]} { incr disorder }
     }
     judge [expr {$disorder == 0}] "counter macros rise south to north by port pair"
-    set partition [$block findInst u_merge]
     judge [expr {$partition ne "NULL" && [$partition getOrient] eq "R0"}] "partition u_merge placed upright"
     if {$partition ne "NULL"} {
         set box [$partition getBBox]
-        judge [expr {![in_notch $box] && [$box yMin] < [lindex $notch 1] && [$box yMax] > [lindex $notch 1]}] "partition straddles the elbow, clear of the notch"
+        set core_top [$core yMax]
+        judge [expr {![in_notch $box] && [$box yMin] < [lindex $notch 1]}] "partition in the west leg, reaching down into the elbow, clear of the notch"
+
+        # Check the strip, channels and elbow band round the partition
+        set west [expr {([$box xMin] - [$core xMin]) / 1000.0}]
+        set east [expr {([lindex $notch 0] - [$box xMax]) / 1000.0}]
+        set north [expr {($core_top - [$box yMax]) / 1000.0}]
+        set south [expr {([$box yMin] - [$core yMin]) / 1000.0}]
+        judge [expr {$west >= $west_strip - 0.1 && $east >= $channel - 0.3 && $north >= $channel - 0.3 && $south >= $elbow_least - 0.3}] \
+            [format "room round the partition: west strip %.1f, east %.1f, north %.1f, elbow band %.1f um (%.0f, %.0f, %.0f, %.0f at least)" \
+                $west $east $north $south $west_strip $channel $channel $elbow_least]
         set west_of 0
-        foreach counter $counters { if {[lindex $counter 2] < [$box xMin]} { incr west_of } }
-        judge [expr {$west_of == 16}] "counter macros west of the partition ($west_of of 16)"
+        foreach counter $counters { if {[lindex $counter 4] <= [$box xMin]} { incr west_of } }
+        judge [expr {$west_of == 16}] "counter macros in the west strip ($west_of of 16)"
+
+        # Check that the abstract leaves M6 and M7 open to the top but for the straps
+        set master [$partition getMaster]
+        set block_area [expr {double([$master getWidth]) * [$master getHeight]}]
+        array set covered {M6 0.0 M7 0.0}
+        foreach obstruction [$master getObstructions] {
+            set layer [[$obstruction getTechLayer] getName]
+            if {[info exists covered($layer)]} {
+                set covered($layer) [expr {$covered($layer) + double([$obstruction getDX]) * [$obstruction getDY]}]
+            }
+        }
+        judge [expr {$covered(M6) < 0.25 * $block_area && $covered(M7) == 0}] \
+            [format "partition abstract open on M6 and M7 (obstructions %.0f%% and %.0f%% of its area)" \
+                [expr {100 * $covered(M6) / $block_area}] [expr {100 * $covered(M7) / $block_area}]]
+        set high 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[regexp {^M(\d)$} [[$shape getTechLayer] getName] -> number] && $number > 5} { incr high }
+                }
+            }
+        }
+        judge [expr {$high == 0}] "partition signal pins on M5 or below ($high above)"
     }
 }
 
@@ -232,10 +288,11 @@ if {$level eq "merge_engine"} {
 }
 
 # Scan chains: each runs from its scan input through SI and QN to its scan output
-# Repair may put buffers and inverter pairs on the links, so links are followed through them.
+# Repair may put buffers and inverter pairs on the links, so links are followed through them, up
+# to 64 cells deep: a link that is also a busy functional net can sit behind a deep buffer tree.
 proc next_link {net chain} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
         set further {}
         foreach net $frontier {
             if {"scan_out\[$chain\]" in [lmap bterm [$net getBTerms] { $bterm getName }]} { return end }
@@ -273,7 +330,7 @@ foreach chain $chains {
 }
 
 # Routing layers: no signal wire or pin above the level's top layer
-set top_layer [expr {$level eq "xbar_sched" ? 7 : 6}]
+set top_layer [expr {$level eq "xbar_sched" ? 7 : 5}]
 set high 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -5,12 +5,7 @@ read_verilog $::env(NETLIST)
 link_design merge_engine
 set block [ord::get_db_block]
 
-# Size the core for 56% utilization of the cells once scan flops replace the flops
-# The outline is taller than wide because the partition spans the west leg and the elbow.
-set utilization 0.56
-set aspect 1.5
-set site_width 0.054
-set row_height 0.27
+# Add up the cells, with scan flops for flops
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -20,22 +15,25 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
+
+# Size the core for 56% utilization, taller than wide
+# The partition fills the north end of the top's west leg. Its west edge faces the counter macros
+# and its south edge the top's logic under it.
+source flow/floorplan_settings.tcl
 set core_area [expr {$cell_area / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
+set rows [expr {int(ceil(sqrt($core_area * $partition_aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set margin 1.08
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
-    -die_area [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+    -core_area [list $partition_margin $partition_margin [expr {$partition_margin + $core_width}] [expr {$partition_margin + $core_height}]] \
+    -die_area [list 0 0 [expr {2 * $partition_margin + $core_width}] [expr {2 * $partition_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
 
-# Route signals on M1 to M6; M7 is the grid's
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Route signals on M1 to M5, so that the top crosses on M6 and M7
+set_routing_layers -signal M2-M5 -clock M4-M5
 
-# Pins by the top's data flow
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
@@ -67,13 +65,35 @@ proc field {bus index width} {
     return $bits
 }
 
-# West edge faces the counter macros: weights and the INC bundle by input, south to north
+# West edge, lower three quarters: each input's counts and bundles, south to north
+# The top's counter macros stand along its west edge from the south edge of the die up to about
+# three quarters of the partition's height, in input order like these pins.
 set west {}
 for {set i 0} {$i < 32} {incr i} {
-    lappend west {*}[field cand_count $i 20] {*}[field inc_valid $i 1] {*}[field inc_dest $i 5] {*}[field dec_nonzero $i 1]
-    if {$i == 15} { lappend west inc_apply rst_n }
+    lappend west {*}[field cand_count $i 20] {*}[field inc_valid $i 1] {*}[field inc_dest $i 5]
+    lappend west {*}[field dec_valid $i 1] {*}[field dec_port $i 5] {*}[field dec_nonzero $i 1]
+    if {$i == 15} { lappend west inc_apply dec_apply rst_n }
 }
-place_edge west 2 [expr {$die_height - 2}] $west
+place_edge west 1 [expr {0.75 * $die_height}] $west
+
+# South edge, west part: A' and its inverse with the slot's enables, from the arrival matcher
+set south_west {}
+for {set i 0} {$i < 32} {incr i} {
+    lappend south_west {*}[field cand_port $i 5] {*}[field cand_input $i 5] {*}[field slot_en_in $i 1] {*}[field slot_en_out $i 1]
+    if {$i == 15} { lappend south_west merge_start merge_abandon }
+}
+place_edge south 1 [expr {0.55 * $die_width}] $south_west
+
+# Round the south-east corner: S, S^-1 and the issue flags, to the fallback and grant registers
+# in the top's south leg. Inputs 0 to 15 take the south edge, 16 to 31 the foot of the east edge.
+set south_east {clk}
+set east {}
+for {set i 0} {$i < 32} {incr i} {
+    set bundle [concat [field perm_port $i 5] [field perm_issued $i 1] [field perm_input $i 5] [field perm_out_issued $i 1]]
+    if {$i < 16} { lappend south_east {*}$bundle } else { lappend east {*}$bundle }
+}
+place_edge south [expr {0.55 * $die_width}] [expr {$die_width - 1}] $south_east
+place_edge east 1 [expr {0.3 * $die_height}] $east
 
 # North edge faces the test ports of the top
 set north {scan_en}
@@ -81,23 +101,6 @@ for {set chain 0} {$chain < 4} {incr chain} {
     lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_edge north 2 [expr {$die_width - 2}] $north
-
-# Lower east edge faces the south leg, where the arrival matcher lies: A' and its inverse by index
-# The partition's bottom is near the die's south edge, so its lower 40% lies below the elbow.
-set east {}
-for {set i 0} {$i < 32} {incr i} {
-    lappend east {*}[field cand_port $i 5] {*}[field cand_input $i 5] {*}[field slot_en_in $i 1] {*}[field slot_en_out $i 1]
-    if {$i == 15} { lappend east merge_start merge_abandon }
-}
-place_edge east 2 [expr {0.4 * $die_height}] $east
-
-# South edge faces the fallback and the grant registers: S, S^-1, issue flags and the DEC bundle
-set south {}
-for {set i 0} {$i < 32} {incr i} {
-    lappend south {*}[field perm_port $i 5] {*}[field perm_input $i 5] {*}[field perm_issued $i 1] {*}[field perm_out_issued $i 1] {*}[field dec_valid $i 1] {*}[field dec_port $i 5]
-    if {$i == 15} { lappend south clk dec_apply }
-}
-place_edge south 2 [expr {$die_width - 2}] $south
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

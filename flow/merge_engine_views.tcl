@@ -2,22 +2,40 @@
 
 source flow/asap7.tcl
 read_db $::env(IN)/placed.odb
+set block [ord::get_db_block]
 
-# Write the abstract once, with the slow corner, and M1 to M6 closed over the whole block
+# Write the abstract once, with the slow corner, and M1 to M5 closed over the whole block
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT)/merge_engine.lef
+    set lef $::env(OUT)/merge_engine.lef
+    write_abstract_lef -bloat_occupied_layers $lef
 
-    # Open M7 again but for the straps, which the abstract keeps as supply pins.
-    # The block's signals end at M6, and the top routes over it on M7 between the straps.
-    set file [open $::env(OUT)/merge_engine.lef]
+    # Collect the M6 straps of the grid
+    set straps ""
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+                append straps [format "\n     RECT  %.3f %.3f %.3f %.3f ;" \
+                    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+            }
+        }
+    }
+    if {$straps eq ""} { error "views: no M6 straps in the grid" }
+
+    # Open M6 and M7 to the top but for the straps
+    # The block's signals end at M5. Its M6 straps stay obstructions, and its M7 straps are its
+    # supply pins, so the top routes over it on M6 and M7 between them.
+    set file [open $lef]
     set abstract [read $file]
     close $file
     set obstruction [string first "\n  OBS" $abstract]
     set tail [string range $abstract $obstruction end]
-    if {$obstruction < 0 || ![regsub {\n *LAYER M7 ;\n *RECT [^;]*;} $tail {} tail]} {
-        error "views: no M7 obstruction found in the abstract"
+    if {$obstruction < 0 || ![regsub {(\n *LAYER M6 ;)\n *RECT [^;]*;} $tail "\\1$straps" tail]} {
+        error "views: no M6 obstruction found in the abstract"
     }
-    set file [open $::env(OUT)/merge_engine.lef w]
+    regsub {\n *LAYER M7 ;\n *RECT [^;]*;} $tail {} tail
+    set file [open $lef w]
     puts -nonewline $file "[string range $abstract 0 [expr {$obstruction - 1}]]$tail"
     close $file
 }

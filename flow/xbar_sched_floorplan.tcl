@@ -42,27 +42,32 @@ foreach inst [$block getInsts] {
 }
 set partition_width [expr {[[$partition getMaster] getWidth] / 1000.0}]
 set partition_height [expr {[[$partition getMaster] getHeight] / 1000.0}]
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
 
-# Size the L for 56% utilization of the top's cells and macros beside the partition
-# The notch takes 0.4 of the die's width by 0.6 of its height; the core's L, less the partition,
-# must hold the top's cells and macros at 56%. Find the die height by halving the interval.
-set utilization 0.56
-set aspect 1.25
-set site_width 0.054
-set row_height 0.27
-set margin 2.16
-set partition_footprint [expr {$partition_width * $partition_height}]
-set needed [expr {($cell_area + $macro_area) / $utilization + $partition_footprint}]
-set low 50.0
-set high 1000.0
-while {$high - $low > 0.01} {
-    set height [expr {($low + $high) / 2}]
-    set width [expr {$aspect * $height}]
-    set l_core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (0.4 * $width - $margin) * (0.6 * $height - $margin)}]
-    if {$l_core < $needed} { set low $height } else { set high $height }
+# Size the die
+# The partition fills the north end of the west leg. West of it a strip holds the counter macros
+# and their logic, and channels run along its east and north edges. Under it, the elbow band joins
+# the west strip to the south leg, so the top's logic is one region. The west leg, 0.6 of the
+# width, holds the strip, the partition and the east channel, which sets the width. The height
+# gives 56% utilization of the top's cells and macros over the L less the partition's footprint,
+# unless the partition, its north channel and the least elbow band need more.
+source flow/floorplan_settings.tcl
+set margin $top_margin
+set die_width [expr {($margin + $west_strip + $partition_width + $channel) / 0.6}]
+set needed [expr {($cell_area + $macro_area) / $utilization + $partition_width * $partition_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set notch_width [expr {0.4 * $die_width - $margin}]
+# The L's core is core_width * (H - 2m) less notch_width * (0.6 H - m); solve for H.
+set die_height [expr {($needed + 2 * $margin * $core_width - $margin * $notch_width) / ($core_width - 0.6 * $notch_width)}]
+set least_height [expr {$margin + $elbow_least + $partition_height + $channel + $margin}]
+if {$die_height < $least_height} {
+    puts [format "floorplan: the partition needs a die %.1f um tall, %.1f um more than 56%% gives" \
+        $least_height [expr {$least_height - $die_height}]]
+    set die_height $least_height
 }
-set rows [expr {int(ceil(($high - 2 * $margin) / $row_height))}]
-set sites [expr {int(ceil(($aspect * $high - 2 * $margin) / $site_width))}]
+set sites [expr {int(ceil(($die_width - 2 * $margin) / $site_width))}]
+set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
@@ -82,6 +87,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set notch_x [expr {$margin + round((0.6 * $die_width - $margin) / $site_width) * $site_width}]
 set notch_y [expr {$margin + round((0.4 * $die_height - $margin) / $row_height) * $row_height}]
 puts [format "floorplan: notch from (%.3f, %.3f)" $notch_x $notch_y]
+set top_area [expr {$core_width * $core_height - ($margin + $core_width - $notch_x) * ($margin + $core_height - $notch_y) - $partition_width * $partition_height}]
+puts [format "floorplan: utilization %.1f%% over the L less the partition" [expr {100 * ($cell_area + $macro_area) / $top_area}]]
 
 # Keep the notch free of cells, wires and grid
 # The M1 and M2 blockages start above the rails on the notch's southern edge, which the last row
@@ -110,38 +117,42 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $spacing
 }
 
-# Partition in the west leg, straddling the elbow, with channels round it
-set channel 6.0
-set partition_x [expr {$notch_x - $channel - $partition_width}]
-set partition_x [expr {round($partition_x / $site_width) * $site_width}]
-set partition_y [expr {$margin + round(12.0 / $row_height) * $row_height}]
-if {$partition_y + $partition_height > $die_height - $margin - 8.0} {
+# Partition at the north end of the west leg, with the strip, channels and elbow band round it
+set partition_x [expr {$margin + round($west_strip / $site_width) * $site_width}]
+set partition_y [expr {$margin + floor(($die_height - 2 * $margin - $channel - $partition_height) / $row_height) * $row_height}]
+if {$partition_x + $partition_width > $notch_x - $channel + 0.1 || $partition_y < $margin + $elbow_least - 0.3} {
     error "floorplan: the partition does not fit the west leg"
 }
 place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] -orientation R0
 $partition setPlacementStatus FIRM
-puts [format "floorplan: partition at (%.3f, %.3f)" $partition_x $partition_y]
+puts [format "floorplan: partition at (%.3f, %.3f), elbow band %.1f um, west strip %.1f um" \
+    $partition_x $partition_y [expr {$partition_y - $margin}] [expr {$partition_x - $margin}]]
 
-# Counter macros in four groups of four on the partition's west side
-# Group g holds macros 4g to 4g+3 in two rows of two, port pairs rising to the north.
-# Each is mirrored so its pins face east, and a pin channel separates the two columns.
-set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
-set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
+# Counter macros in four groups of four along the west edge, from the south edge up
+# Group g holds macros 4g to 4g+3 in two rows of two, port pairs rising to the north like the pins.
+# Each is mirrored so its pins face east; a pin channel separates the two columns, and logic
+# rows separate the groups. The lower two groups stand in the elbow band, under the partition's
+# south-west corner, and the upper two beside its west edge. A channel as wide as the margin stays
+# free west of the macros: with them flush on the core's edge, wires from the west pins that climb
+# over the macros overflowed along their edges.
 set pin_channel 5.0
-set east_column [expr {$partition_x - $channel - $macro_width}]
-set west_column [expr {$east_column - $pin_channel - $macro_width}]
-set group_pitch [expr {($die_height - 2 * $margin - 2 * $macro_height) / 3.5}]
-if {$west_column < $margin + 8.0 || $group_pitch < 2 * $macro_height + 8.0} {
-    error "floorplan: the counter macros do not fit beside the partition"
+set group_gap 8.0
+set west_column [expr {2 * $margin}]
+set east_column [expr {$west_column + $macro_width + $pin_channel}]
+set group_height [expr {2 * $macro_height + 1.08}]
+set group_pitch [expr {$group_height + $group_gap}]
+set macro_top [expr {$margin + 4 * $group_pitch}]
+if {$east_column + $macro_width > $partition_x - 4.0 || $macro_top > $partition_y + $partition_height} {
+    error "floorplan: the counter macros do not fit the west strip"
 }
 foreach inst $macros {
     set index [lsearch $macros $inst]
     set group [expr {$index / 4}]
     set row [expr {($index % 4) / 2}]
     set column [expr {$index % 2 ? $east_column : $west_column}]
-    set y [expr {$margin + 0.25 * $group_pitch + $group * $group_pitch + $row * ($macro_height + 1.08)}]
-    set y [expr {round($y / $row_height) * $row_height}]
-    set x [expr {round($column / $site_width) * $site_width}]
+    set y [expr {$margin + 0.5 * $group_gap + $group * $group_pitch + $row * ($macro_height + 1.08)}]
+    set y [expr {$margin + round(($y - $margin) / $row_height) * $row_height}]
+    set x [expr {$margin + round(($column - $margin) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
 }
@@ -172,14 +183,15 @@ proc field {bus index width} {
     return $bits
 }
 
-# West edge: requests beside grants, port 0 at the south
+# West edge, beside the macros: requests beside grants, port 0 at the south
+# Each port pair's pins face the macro that holds its counts.
 set west {}
 for {set port 0} {$port < 32} {incr port} {
     lappend west {*}[field req_valid $port 1] {*}[field req_dest $port 5] {*}[field req_parity $port 1]
     lappend west {*}[field gnt_valid $port 1] {*}[field gnt_port $port 5] {*}[field gnt_parity $port 1]
     if {$port == 15} { lappend west gnt_ready }
 }
-place_edge west 2 [expr {$die_height - 2}] $west
+place_edge west $margin $macro_top $west
 
 # South edge: crossbar configuration in output order, with the strobe, clock and reset
 set south {}
