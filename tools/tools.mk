@@ -15,3 +15,6 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+
+# Simulator run for the own tests: compile and run in one command
+SIM_RUN = poppy sim --threads 1 --build-threads 2 --seed 1
