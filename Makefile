@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 
+# The installed flow's platform files
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all synth place floorplan views groute cells check-floorplan early versions \
 	synth-merge_engine floorplan-merge_engine place-merge_engine views-merge_engine \
 	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched pictures
@@ -129,3 +132,32 @@ early: place
 	signoff run signoff/xbar_sched.toml --early $(TOP)/placed.def
 
 versions: tool-versions
+
+# Function checks of each level: lock, design description, bench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 5
+function-xbar_sched:
+	signoff run signoff/xbar_sched.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-xbar_sched
+function-merge_engine:
+	signoff run signoff/merge_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-merge_engine
+
+# Own tests: the reference model, and the partition at its ports
+model-check:
+	tests/run_model_check.sh verilator
+	SIM_RUN="$(SIM_RUN)" tests/run_model_check.sh simulator
+partition-test:
+	tests/run_merge_engine_test.sh verilator base
+	SIM_RUN="$(SIM_RUN)" tests/run_merge_engine_test.sh simulator base
+
+# The flow at full size as far as it goes, the floorplan check and early sign-off
+flow-checks:
+	$(MAKE) THREADS=4 groute check-floorplan early
+
+# Continuous integration: three streams side by side, within 15 cores
+ci:
+	$(MAKE) -k -j 3 function-xbar_sched function-merge_engine own-checks
+
+own-checks: flow-checks
+	$(MAKE) model-check partition-test
+
+.PHONY: function-xbar_sched function-merge_engine model-check partition-test flow-checks ci own-checks
