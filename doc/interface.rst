@@ -119,7 +119,10 @@ Register ring
 The ring node of this block passes every ring word on with one
 ``ring_clk`` cycle of delay, and answers the frames addressed to it.
 A frame is two words on consecutive valid cycles: a header, then a data
-word. Valid words always come in pairs, and the node counts them from its
+word. The node's reset passes a two-stage synchronizer, so the node leaves
+reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, and the
+first frame may start at the third edge, the first ring cycle after its
+reset ends. Valid words always come in pairs, and the node counts them from its
 reset, so the first valid word after a ring reset is a header.
 
 Header word:
@@ -162,8 +165,13 @@ answered ``busy``. A write to an unknown or read-only address is answered
 The node crosses into the core domain with a four-phase handshake whose
 address and data stay stable from the request until the acknowledge. A
 ring reset alone does not stop a transfer that has been requested; it
-completes in the core. After its reset the node starts no transfer until
-the synchronized acknowledge is low. A core reset ends any transfer, and
+completes in the core. A write answered ``done`` is requested at the
+``ring_clk`` edge that samples its data word, even when a ring reset takes
+effect at that edge, so it lands. If idle cycles separate the header from
+the data word and the reset takes effect before the data word arrives, the
+write does not land, because the node takes the first valid word after its
+reset as a header. After its reset the node starts no transfer until the
+synchronized acknowledge is low. A core reset ends any transfer, and
 while the core is in reset or zeroing the node answers every write and
 read with ``error`` and holds nothing. The node learns that the core is
 ready through a synchronizer, so a frame up to three ring cycles after

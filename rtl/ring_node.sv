@@ -29,10 +29,9 @@ module ring_node (
   localparam logic [3:0] STATUS_PENDING = 4'd3;
   localparam logic [3:0] STATUS_ERROR = 4'd4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     HEADER,
-    SETUP,
     REQUEST,
     RELEASE
   } transfer_state_t;
@@ -63,6 +62,7 @@ module ring_node (
   logic [1:0] answer_op;
   logic [3:0] answer_status;
   logic start_transfer;
+  logic launch_write;
   logic take_held;
   logic [31:0] out_word;
 
@@ -159,13 +159,19 @@ module ring_node (
     end
   end
 
+  // Launch a write with its data word
+  // The header has already gone out answered done, so the request rises
+  // even when a ring reset takes effect at this edge. The next reset edge
+  // drops it after one ring cycle, long enough for the core to take it.
+  assign launch_write = (state == HEADER) & in_data_word & transfer_write & core_ready_sync;
+
   // Run the handshake
   // A ring reset leaves the node in RELEASE, so no transfer starts while
   // the core may still acknowledge one from before the reset.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      state <= RELEASE;
-      transfer_request <= 1'b0;
+      state <= launch_write ? REQUEST : RELEASE;
+      transfer_request <= launch_write;
     end else begin
       case (state)
         IDLE: begin
@@ -177,13 +183,6 @@ module ring_node (
           if (!core_ready_sync) begin
             state <= RELEASE;
           end else if (in_data_word) begin
-            state <= SETUP;
-          end
-        end
-        SETUP: begin
-          if (!core_ready_sync) begin
-            state <= RELEASE;
-          end else begin
             state <= REQUEST;
             transfer_request <= 1'b1;
           end
@@ -205,9 +204,10 @@ module ring_node (
     end
   end
 
-  // Set up address and data before the request rises
+  // Load address and data for the request
   // These are not reset. A ring reset drops the request, but the core may
-  // still be taking the access, and must find it unchanged.
+  // still be taking the access, and must find it unchanged. The data word
+  // is taken at a reset edge too, for a write launched there.
   always_ff @(posedge ring_clk) begin
     if (start_transfer) begin
       transfer_write <= (in_op == OP_WRITE);
@@ -223,7 +223,9 @@ module ring_node (
 
   // Hold the data of a finished read
   // A write to the held address drops the data too, so that a read after
-  // the write never returns the value from before it.
+  // the write never returns the value from before it. A core reset clears
+  // the status before the node sees the acknowledge fall, so a zero status
+  // is not held, and the read is served again.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       held_valid <= 1'b0;
@@ -233,7 +235,7 @@ module ring_node (
     end else if (!core_ready_sync) begin
       held_valid <= 1'b0;
     end else if ((state == REQUEST) && acknowledge_sync && !transfer_write) begin
-      held_valid <= 1'b1;
+      held_valid <= (transfer_status != 3'd0);
       held_address <= transfer_address;
       held_data <= transfer_read_data;
       held_status <= transfer_status;
