@@ -31,8 +31,9 @@ Review of the plan
      - high
      - Emptiness sees every decrement of the previous slot; an unresolved
        fallback grant counts as empty; no decrement at zero (assertion).
-     - ``test=drain`` (single cells and bursts of 1 to 3 with readback);
-       the bench's grant ledger in every run
+     - ``test=drain`` (single cells and bursts of 1 to 3 with readback),
+       which still fails on its latency probe and is listed as open; the
+       bench's grant ledger holds in every run
    * - R2
      - Completion, A'^-1, p and five label rounds in c5 to c7 need about
        3 ns against 2 ns, so the loop would take 10 cycles.
@@ -40,7 +41,8 @@ Review of the plan
      - The loop starts at p in c7 from the registered A'^-1; labels take
        c8 to c11. Latency is 21 cycles at three fallback iterations.
      - Synthesis of ``arrival_matcher`` and ``merge_engine`` alone with
-       stage timing; ``FIGURE request_grant_cycles``
+       stage timing (every stage met after placement and repair);
+       ``FIGURE request_grant_cycles`` is 21
    * - R3
      - With the loop at c7, each macro needs two loop reads and two
        completion reads in c7 to c10 while c9 and c10 carry the next
@@ -49,7 +51,8 @@ Review of the plan
      - The loop reads no macro: W(i) holds each S edge's count. Phase 3
        is reserved for readback.
      - ``test=workload`` and ``test=hotspot`` (trace against the model,
-       readback against the model)
+       readback against the model), both passing. The bench cannot see W
+       itself, so W is checked through the issued matchings and counts
    * - R4
      - Sums of 20-bit complemented counts leave F = W_S - W_A - 1 + n 2^20
        positive for small n: a two-input swap with both A' counts at 5
@@ -58,46 +61,50 @@ Review of the plan
      - 21-bit signed differences, sign-extended to 26 bits, in each
        masked sum.
      - ``tests/merge_engine_tb.sv`` (cycles of 1, 2, 32; differences -1,
-       0, 1, 3, 4; counts 0 and 2^20-1)
+       0, 1, 3, 4; counts 0 and 2^20-1), 49 of 49 cases passing
    * - R5
      - The planned structures give about 141,000 cells in one level,
        over what one sign-off level fits.
      - high
      - Differences halve the trees; the loop's cycle resolution becomes
        the partition ``merge_engine``; each level under 105,000 cells.
-     - Synthesis by unit and level (runs)
+     - Synthesis by unit and level (``runs/synthesis_cells.rst``); the
+       top fits at one fallback iteration
    * - R6
      - With four iterations the grant registers read S(t+1) and can grant
        an output twice.
      - medium
      - The grants load at the end of c20, and S(t+1) loads at the end of
        c22; at most three iterations are built.
-     - ``test=perm_change``; the bench's one-use-per-port assertion
+     - ``test=perm_change`` (passes); the bench's one-use-per-port
+       assertion
    * - R7
      - S reset to zeros is no permutation, so two requests to output 0 in
        the first slot grant it twice.
      - medium
      - S and S^-1 reset to the identity.
-     - ``test=reset_first``; the permutation assertion in the partition
+     - ``test=reset_first`` (passes); the permutation assertion in the
+       partition
    * - R8
      - A ring write at phase 0 splits the slots in flight.
      - medium
      - Enables and CONTROL are captured in c0 and travel with the slot.
-     - ``test=ring_phase``
+     - ``test=ring_phase`` (passes)
    * - R9
      - A ring reset cannot abort a write that has crossed, and a late
        acknowledge can complete the first read after the reset.
      - medium
      - A requested transfer completes; after its reset the node waits
        for a low synchronized acknowledge.
-     - ``test=ring_reset``
+     - ``test=ring_reset``: the write case passes; a read retried across
+       the reset's release still fails and is listed as open
    * - R10
      - The first strobe after a core reset is out of phase seven times in
        eight, and readbacks during zeroing return old counts.
      - medium
      - The first strobe after ``gnt_ready`` starts slot 0 with no error;
        the node answers ``error`` until the core is ready.
-     - ``test=core_reset``
+     - ``test=core_reset`` (passes)
    * - R11
      - The macros' Liberty charges about 6.3 mW each on top of the
        specification's 1.5 mW, and two dense columns overload the bumps.
@@ -113,13 +120,13 @@ Review of the plan
      - Update table with a view per read; whole-word forwarding so that a
        write-back is the stored value plus its change; the map updates
        once a slot by fixed rules.
-     - ``test=drain`` (the three directed cases); counts return to zero
-       in every traffic run
+     - ``test=drain`` (the three directed cases, run fails on its probe,
+       listed); counts return to zero in every passing traffic run
    * - R13
      - Latency measured per cell is queueing delay.
      - medium
      - The figure is the pipeline latency from c0 to the first grant cycle.
-     - ``FIGURE request_grant_cycles`` in ``test=workload``
+     - ``FIGURE request_grant_cycles`` in ``test=workload``: 21
 
 Review of the two-level split
 -----------------------------
@@ -140,14 +147,17 @@ Review of the two-level split
      - high
      - The DEC bundle (the grants as presented) enters the partition and
        is applied to W and CA at c14 of the next slot.
-     - ``test=drain`` (a fallback-granted VOQ as the next A' edge)
+     - ``test=drain`` (a fallback-granted VOQ as the next A' edge); the
+       run fails on its probe and is listed
    * - R15
      - The partition does not fit the west leg beside two macro columns,
        and east-west top nets cannot cross it.
      - medium
-     - The partition straddles the elbow and the west leg; all macros on
-       its west side.
-     - First floorplan and the floorplan check (runs)
+     - The partition stands apart from the top's logic with channels; its
+       final place is in R23.
+     - Second floorplan: the partition at the north end of the west leg,
+       its signals on M1 to M5, and a top global route with no overflow
+       (``runs/floorplan_second_pass.rst``)
    * - R16
      - The ECO's m decoded straight into the trees gives a slot the new
        threshold mid-slot.
@@ -159,7 +169,7 @@ Review of the two-level split
      - medium
      - None in the limits; each level is held under 105,000 cells by the
        synthesis record.
-     - Synthesis by unit and level (runs)
+     - Synthesis by unit and level (``runs/synthesis_cells.rst``)
    * - R18
      - A resynthesis difference says nothing about the ECO's cell count.
      - low
@@ -187,7 +197,7 @@ Later reading of the plan
      - A VOQ of a disabled input or output (in the slot's enables) weighs 0
        and counts as empty in arrival matching, merge, issue and fallback;
        its count is kept.
-     - ``test=ports``
+     - ``test=ports`` (passes)
    * - R20
      - Strobes at cycles 0, 8 and 18 abandon a slot whose S-edge decrement
        was already applied, so a waiting cell is never granted.
@@ -196,7 +206,7 @@ Later reading of the plan
        the map are decremented only for grants that reach the ports (the
        DEC bundle).
      - ``test=strobe`` (every accepted request is granted; counts return
-       to zero)
+       to zero), passing
    * - R21
      - The read schedule has one free phase where two S-edge decrements
        need their stored counts.
@@ -212,3 +222,15 @@ Later reading of the plan
        run, spread over its M7 supply pins, and the total current is
        checked to include it.
      - Not run yet: needs routed layouts of both levels
+   * - R23
+     - Found by the first placement, not by a review: the partition, 44% of
+       the L and 82% of its height, cut the top's logic into three regions
+       joined by 6 to 14 um channels, so the top missed by 306 ps and its
+       global route overflowed by 383,140 tracks.
+     - high
+     - The partition moves to the north end of the west leg with an 80 um
+       band under it, and its signals end at M5 so that the top crosses it
+       on M6 and M7. This change of the plan's floorplan has not had an
+       independent review.
+     - ``runs/floorplan_second_pass.rst`` (top placed at -1.3 ps, no
+       overflow)

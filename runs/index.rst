@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup figures
+at SS on the core clock with 5% derates and 25 ps of uncertainty, ideal
+clocks and wires estimated from placement, after setup repair at
+placement. Hold, detailed routing and DRC have not been run on any layout
+yet, so those columns are empty. The records hold the paths and causes.
+
+==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
+run  level        stage reached  WNS     TNS       hold     over-  DRC       area (die, um)            record
+                                 (ps)    (ns)               flow
+==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
+p3   merge_engine global route   0.0     0.0       not run  0      not run   123.7 x 184.7             ``placement_first_pass.rst``
+t4   xbar_sched   global route   -270.3  -49.5     not run  356560 not run   279.3 x 223.6             ``placement_first_pass.rst``
+m7   merge_engine global route   0.0     0.0       not run  0      not run   124.4 x 185.5             ``floorplan_second_pass.rst``
+r12  xbar_sched   global route   +26.9   0.0       not run  0      not run   274.2 x 277.8             ``floorplan_second_pass.rst``
+h1   merge_engine global route   0.0     0.0       not run  0      not run   124.4 x 185.5             ``floorplan_second_pass.rst``
+h1   xbar_sched   global route   -1.3    -0.001    not run  0      not run   274.2 x 277.8             ``floorplan_second_pass.rst``
+==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
+
+Run h1 is a clean rebuild of both levels from commit 348f77a with the
+second floorplan; r12 was the same floorplan on a working copy of the top
+RTL just before that commit.
