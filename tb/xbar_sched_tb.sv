@@ -1,0 +1,2124 @@
+// Scheduler top-level testbench
+
+module xbar_sched_tb;
+
+  import sched_tb_pkg::*;
+  import sched_model_pkg::sched_model;
+
+  localparam int TRAFFIC_IDLE = 0;
+  localparam int TRAFFIC_UNIFORM = 1;
+  localparam int TRAFFIC_HOTSPOT = 2;
+  localparam int TRAFFIC_PERMUTATION = 3;
+
+  typedef struct {
+    longint c0;
+    int index;
+    logic abandoned;
+    request_set requests;
+    slot_config cfg_old;
+    slot_config cfg_new;
+    logic ambiguous;
+    int window;
+  } slot_record;
+
+  typedef struct {
+    longint c0;
+    int index;
+    grant_set grants;
+  } latency_watch;
+
+  // Clocks, resets and ports
+  real period_ns = 0.851;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic [31:0] req_valid = '0;
+  logic [159:0] req_dest = '0;
+  logic [31:0] req_parity = '1;
+  logic slot_start = 1'b0;
+  logic [31:0] gnt_valid;
+  logic [159:0] gnt_port;
+  logic [31:0] gnt_parity;
+  logic gnt_ready;
+  logic [31:0] xbar_valid;
+  logic [159:0] xbar_input;
+  logic [31:0] xbar_parity;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  ring_driver ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data)
+  );
+
+  xbar_sched dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req_valid(req_valid),
+    .req_dest(req_dest),
+    .req_parity(req_parity),
+    .slot_start(slot_start),
+    .gnt_valid(gnt_valid),
+    .gnt_port(gnt_port),
+    .gnt_parity(gnt_parity),
+    .gnt_ready(gnt_ready),
+    .xbar_valid(xbar_valid),
+    .xbar_input(xbar_input),
+    .xbar_parity(xbar_parity),
+    .ring_in_valid(ring.in_valid),
+    .ring_in_data(ring.in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run selection
+  string test_name = "workload";
+  int seed = 1;
+  bench_random random = null;
+  int errors = 0;
+  int checks = 0;
+  logic finished = 1'b0;
+
+  // Core-side state, kept by the negative-edge process
+  longint cycle = 0;
+  logic in_reset = 1'b1;
+  longint reset_cycle = 0;
+  longint release_cycle = 0;
+  longint ready_cycle = 0;
+  logic waiting_ready = 1'b0;
+  logic ready_seen = 1'b0;
+  logic ready_previous = 1'b0;
+  int resets_seen = 0;
+
+  // Bench slot timer
+  logic aligned = 1'b0;
+  longint next_c0 = 0;
+  int slot_index = 0;
+  slot_record slots [$];
+
+  // Strobe driver
+  logic strobe_enabled = 1'b1;
+  longint strobe_next = 5;
+  longint extra_strobes [$];
+  int skip_strobe_permille = 0;
+  logic strobe_on_ready = 1'b0;
+  int out_of_phase_strobes = 0;
+  int missing_strobes = 0;
+  longint last_strobe_error_cycle = -1;
+
+  // Traffic
+  int traffic = TRAFFIC_IDLE;
+  int load_permille = 0;
+  int hot_port = 0;
+  int hot_permille = 0;
+  int spread = PORTS;
+  int spread_offset = 0;
+  logic [31:0] sending_inputs = '1;
+  int bad_parity_permille = 0;
+  int noise_permille = 0;
+  request_set directed [$];
+  request_set first_ready_requests = '0;
+
+  // Configuration as the slots see it
+  slot_config cfg_now = RESET_CONFIG;
+  slot_config cfg_next = RESET_CONFIG;
+  logic cfg_pending = 1'b0;
+  longint cfg_pending_cycle = 0;
+  longint cfg_settle_cycle = -1;
+  int cfg_window = 0;
+
+  // Slots whose configuration waits for the trace comparison
+  slot_record unresolved [$];
+
+  // Model branches
+  model_branch branches [$];
+  logic model_checking = 1'b1;
+  string model_stop_reason = "";
+  int slots_compared = 0;
+  int branch_peak = 1;
+
+  // Ledger per VOQ, v = 32*i + o
+  int accepted_low [1024];
+  int accepted_high [1024];
+  int granted [1024];
+  longint total_accepted_low = 0;
+  longint total_accepted_high = 0;
+  longint total_granted = 0;
+  longint drops_low = 0;
+  longint drops_high = 0;
+  longint drop_clear_low = 0;
+  longint drop_clear_high = 0;
+  longint last_parity_error_cycle = -1;
+  longint status_clear_cycle = 0;
+  longint status_clear_settle = 0;
+
+  // Grant windows
+  grant_set window_grants = '0;
+  int window_slot = -1;
+  grant_set previous_window = '0;
+  int output_served [PORTS];
+  int windows_live = 0;
+
+  // Figures
+  logic measuring = 1'b0;
+  int matchings_issued = 0;
+  longint first_issue_cycle = -1;
+  longint last_issue_cycle = -1;
+  latency_watch watches [$];
+  int latency_next_slot = 0;
+  int latency_largest = -1;
+  int latency_smallest = 1000;
+  int latency_samples = 0;
+  int matchings_changed = 0;
+  int permutation_changes = 0;
+  int permutation_slots = 0;
+
+  // Model counts of recent slots, for readback against the model
+  int unsigned model_counts [8][PORTS][PORTS];
+  int model_counts_slot [8];
+
+  // Drain-run cases found in the model
+  logic inspect_cases = 1'b0;
+  logic react_fallback = 1'b0;
+  int fallback_grants_seen = 0;
+  int fallback_increments = 0;
+  int fallback_increments_at_two = 0;
+  int fallback_then_arrival = 0;
+  int fallback_then_arrival_taken = 0;
+  int fallback_from_next_request = 0;
+  request_set pending_reaction = '0;
+
+  // Single-cell latency probe, read from the ports alone
+  logic probe_armed = 1'b0;
+  int probe_input = 0;
+  longint probe_c0 = -1;
+  int probe_latency = -1;
+
+  // Permutation changes in the model
+  logic track_permutation = 1'b0;
+  logic [159:0] previous_permutation = '0;
+
+  // Reporting
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    end
+    if (errors == 31) begin
+      $display("ERROR further errors are counted but not printed");
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  function automatic void finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    total = errors + ring.errors;
+    $display("[%s] %0d slots, %0d compared with the model, %0d checks, %0d ring frames, %0d errors",
+             test_name, slot_index, slots_compared, checks, ring.frames_sent, total);
+    if (!model_checking && model_stop_reason != "") begin
+      $display("[%s] trace comparison ended early: %s", test_name, model_stop_reason);
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Clocks
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps * 1ps) clk = 1'b1;
+      #((period_ps - high_ps) * 1ps) clk = 1'b0;
+    end
+  end
+
+  // Ring clock is asynchronous to clk: 10 ns, started at an odd offset
+  initial begin
+    #3.3ns;
+    forever begin
+      #5ns ring_clk = ~ring_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    limit_us = 400;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: run still going after %0d us", limit_us));
+    finish_run();
+  end
+
+  //--------------------------------------------------------------------
+  // Request generation
+
+  function automatic logic request_parity_bit(logic valid, logic [4:0] dest, logic good);
+    logic odd;
+    odd = ~(valid ^ (^dest));
+    return good ? odd : ~odd;
+  endfunction
+
+  function automatic request_set random_requests();
+    request_set requests;
+    int order [PORTS];
+    requests = '0;
+    requests.parity_ok = '1;
+    if (traffic == TRAFFIC_PERMUTATION) begin
+      for (int i = 0; i < PORTS; i++) begin
+        order[i] = i;
+      end
+      for (int i = PORTS - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      int dest;
+      if (traffic == TRAFFIC_IDLE || !sending_inputs[i] || !random.chance(load_permille)) begin
+        continue;
+      end
+      case (traffic)
+        TRAFFIC_HOTSPOT: dest = random.chance(hot_permille) ? hot_port : random.below(PORTS);
+        TRAFFIC_PERMUTATION: dest = order[i];
+        default: dest = (i + spread_offset + random.below(spread)) % PORTS;
+      endcase
+      requests.valid[i] = 1'b1;
+      requests.dest[5*i +: 5] = 5'(dest);
+      requests.parity_ok[i] = !random.chance(bad_parity_permille);
+    end
+    return requests;
+  endfunction
+
+  function automatic request_set noise_requests();
+    request_set requests;
+    requests.valid = random.next();
+    requests.dest = {random.next(), random.next(), random.next(), random.next(), random.next()};
+    requests.parity_ok = random.next();
+    return requests;
+  endfunction
+
+  function automatic void drive_requests(request_set requests);
+    for (int i = 0; i < PORTS; i++) begin
+      logic [4:0] dest;
+      dest = requests.valid[i] ? requests.dest[5*i +: 5] : 5'd0;
+      req_valid[i] = requests.valid[i];
+      req_dest[5*i +: 5] = dest;
+      req_parity[i] = request_parity_bit(requests.valid[i], dest, requests.parity_ok[i]);
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Model branches and configuration
+
+  function automatic logic config_equivalent(slot_config a, slot_config b);
+    return iterations_run(a) == iterations_run(b) && a.input_enable == b.input_enable &&
+           a.output_enable == b.output_enable;
+  endfunction
+
+  function automatic void restart_model();
+    model_branch branch;
+    sched_model model;
+    model = new(FALLBACK_ITERATIONS);
+    branch = new(model);
+    branches.delete();
+    branches.push_back(branch);
+    latency_next_slot = 0;
+    watches.delete();
+  endfunction
+
+  function automatic void stop_model(string reason);
+    if (model_checking) begin
+      model_checking = 1'b0;
+      model_stop_reason = reason;
+      note($sformatf("trace comparison stops: %s", reason));
+    end
+    watches.delete();
+  endfunction
+
+  // Once every reading agrees on the first slot with the new configuration,
+  // count the window's requests exactly
+  function automatic void resolve_ledger();
+    int window;
+    int first_new;
+    slot_record waiting [$];
+    if (unresolved.size() == 0 || !model_checking || branches.size() == 0) begin
+      return;
+    end
+    window = unresolved[0].window;
+    if (cfg_pending && window == cfg_window) begin
+      return;
+    end
+    if (!branches[0].switch_at.exists(window)) begin
+      return;
+    end
+    first_new = branches[0].switch_at[window];
+    foreach (branches[b]) begin
+      if (!branches[b].switch_at.exists(window) || branches[b].switch_at[window] != first_new) begin
+        return;
+      end
+    end
+    note($sformatf("new configuration from slot %0d; slots %0d to %0d placed", first_new, unresolved[0].index,
+                   unresolved[$].index));
+    foreach (unresolved[k]) begin
+      if (unresolved[k].window != window) begin
+        waiting.push_back(unresolved[k]);
+        continue;
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        logic old_accepts;
+        logic new_accepts;
+        logic accepts;
+        int v;
+        if (!unresolved[k].requests.valid[i]) begin
+          continue;
+        end
+        old_accepts = request_accepted(unresolved[k].requests, unresolved[k].cfg_old, i);
+        new_accepts = request_accepted(unresolved[k].requests, unresolved[k].cfg_new, i);
+        if (old_accepts == new_accepts) begin
+          continue;
+        end
+        accepts = unresolved[k].index >= first_new ? new_accepts : old_accepts;
+        v = 32 * i + int'(unresolved[k].requests.dest[5*i +: 5]);
+        if (accepts) begin
+          accepted_low[v]++;
+          total_accepted_low++;
+          drops_high--;
+        end else begin
+          accepted_high[v]--;
+          total_accepted_high--;
+          drops_low++;
+          if (granted[v] > accepted_high[v]) begin
+            fail($sformatf("grants of %0d>%0d exceed its accepted requests once slot %0d is placed", i,
+                           v % 32, first_new));
+          end
+        end
+      end
+    end
+    unresolved = waiting;
+  endfunction
+
+  // Readings that kept the old configuration through the window take the
+  // new one from the next slot, which the window's margin makes certain
+  function automatic void finalize_config();
+    cfg_now = cfg_next;
+    cfg_pending = 1'b0;
+    foreach (branches[b]) begin
+      if (!branches[b].switched) begin
+        branches[b].switched = 1'b1;
+        branches[b].switch_slot = slot_index;
+        branches[b].switch_at[cfg_window] = slot_index;
+      end
+    end
+  endfunction
+
+  function automatic void step_branches(slot_record slot);
+    model_branch stepped [$];
+    if (!model_checking) begin
+      return;
+    end
+    foreach (branches[b]) begin
+      if (slot.ambiguous && !branches[b].switched) begin
+        model_branch switched_copy;
+        switched_copy = branches[b].copy();
+        switched_copy.switched = 1'b1;
+        switched_copy.switch_slot = slot.index;
+        switched_copy.switch_at[slot.window] = slot.index;
+        switched_copy.step(slot.requests, slot.cfg_new);
+        branches[b].step(slot.requests, slot.cfg_old);
+        stepped.push_back(branches[b]);
+        stepped.push_back(switched_copy);
+      end else begin
+        branches[b].step(slot.requests, slot.cfg_new);
+        stepped.push_back(branches[b]);
+      end
+    end
+
+    // Merge readings that have come to the same state
+    branches.delete();
+    foreach (stepped[b]) begin
+      logic duplicate;
+      duplicate = 1'b0;
+      foreach (branches[k]) begin
+        if (!duplicate && branches[k].switched == stepped[b].switched && branches[k].same_state(stepped[b])) begin
+          duplicate = 1'b1;
+        end
+      end
+      if (!duplicate) begin
+        branches.push_back(stepped[b]);
+      end
+    end
+    if (branches.size() > branch_peak) begin
+      branch_peak = branches.size();
+    end
+    if (branches.size() > 64) begin
+      fail("more than 64 model readings alive");
+      stop_model("too many readings");
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Slot start
+
+  function automatic request_set next_requests();
+    request_set requests;
+    if (directed.size() > 0) begin
+      requests = directed.pop_front();
+    end else begin
+      requests = random_requests();
+    end
+    if (react_fallback && pending_reaction.valid != 0) begin
+      for (int i = 0; i < PORTS; i++) begin
+        if (pending_reaction.valid[i]) begin
+          requests.valid[i] = 1'b1;
+          requests.dest[5*i +: 5] = pending_reaction.dest[5*i +: 5];
+          requests.parity_ok[i] = 1'b1;
+        end
+      end
+      pending_reaction = '0;
+    end
+    return requests;
+  endfunction
+
+  function automatic void begin_slot(logic ready_rise);
+    request_set requests;
+    if (ready_rise && first_ready_requests.valid != 0) begin
+      requests = first_ready_requests;
+      first_ready_requests = '0;
+    end else begin
+      requests = next_requests();
+    end
+    drive_requests(requests);
+    start_slot(requests);
+  endfunction
+
+  function automatic void start_slot(request_set requests);
+    slot_record slot;
+    slot.c0 = cycle;
+    slot.index = slot_index;
+    slot.abandoned = 1'b0;
+    slot.requests = requests;
+    slot.cfg_old = cfg_now;
+    slot.cfg_new = cfg_pending ? cfg_next : cfg_now;
+    slot.ambiguous = cfg_pending && !config_equivalent(cfg_now, cfg_next);
+    slot.window = cfg_window;
+    slot_index++;
+
+    // Count accepted and dropped requests under both readings
+    for (int i = 0; i < PORTS; i++) begin
+      logic old_accepts;
+      logic new_accepts;
+      int v;
+      if (!requests.valid[i]) begin
+        continue;
+      end
+      old_accepts = request_accepted(requests, slot.cfg_old, i);
+      new_accepts = request_accepted(requests, slot.cfg_new, i);
+      v = 32 * i + int'(requests.dest[5*i +: 5]);
+      if (old_accepts || new_accepts) begin
+        accepted_high[v]++;
+        total_accepted_high++;
+      end
+      if (old_accepts && new_accepts) begin
+        accepted_low[v]++;
+        total_accepted_low++;
+      end
+      if (!old_accepts || !new_accepts) begin
+        drops_high++;
+      end
+      if (!old_accepts && !new_accepts) begin
+        drops_low++;
+      end
+      if (!requests.parity_ok[i]) begin
+        last_parity_error_cycle = cycle;
+      end
+    end
+
+    if (probe_armed && requests.valid[probe_input]) begin
+      probe_armed = 1'b0;
+      probe_c0 = cycle;
+      probe_latency = -1;
+    end
+
+    step_branches(slot);
+    slots.push_back(slot);
+    if (slot.ambiguous) begin
+      unresolved.push_back(slot);
+    end
+    if (track_permutation && model_checking && branches.size() == 1) begin
+      logic [159:0] permutation;
+      for (int i = 0; i < PORTS; i++) begin
+        permutation[5*i +: 5] = branches[0].model.permutation[i];
+      end
+      permutation_slots++;
+      if (permutation != previous_permutation) begin
+        permutation_changes++;
+      end
+      previous_permutation = permutation;
+    end
+    if (model_checking && branches.size() == 1) begin
+      record_model_counts(slot.index);
+      if (inspect_cases) begin
+        inspect_fallback();
+      end
+    end
+  endfunction
+
+  function automatic void record_model_counts(int index);
+    int row;
+    row = index % 8;
+    model_counts[row] = branches[0].model.counts;
+    model_counts_slot[row] = index;
+  endfunction
+
+  // Find the drain run's cases in the model: the call for slot u issues slot u-1
+  function automatic void inspect_fallback();
+    sched_model model;
+    model = branches[0].model;
+    for (int i = 0; i < PORTS; i++) begin
+      int o;
+      int unsigned count_before;
+      if (!model.fallback_valid[i]) begin
+        continue;
+      end
+      o = int'(model.fallback_port[i]);
+      fallback_grants_seen++;
+      count_before = model.counts[i][o];
+      if (model.accepted[i] && int'(model.accepted_dest[i]) == o && model.request_weight[i] == 1) begin
+        fallback_from_next_request++;
+      end
+      if (model.arrival[i] == 5'(o)) begin
+        fallback_then_arrival++;
+        if (model.take_arrival[i]) begin
+          fallback_then_arrival_taken++;
+        end
+      end
+
+      // Ask for an increment of the same VOQ two slots after its grant
+      if (react_fallback && count_before >= 2 && pending_reaction.valid[i] == 1'b0) begin
+        pending_reaction.valid[i] = 1'b1;
+        pending_reaction.dest[5*i +: 5] = 5'(o);
+        fallback_increments++;
+        if (count_before == 2) begin
+          fallback_increments_at_two++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void strobe_out_of_phase();
+    out_of_phase_strobes++;
+    last_strobe_error_cycle = cycle;
+    foreach (slots[k]) begin
+      if (slots[k].c0 + GRANT_CYCLE > cycle + 1) begin
+        slots[k].abandoned = 1'b1;
+      end
+    end
+    next_c0 = cycle + SLOT_CYCLES;
+    strobe_next = cycle + SLOT_CYCLES;
+    stop_model("the model has no abandoned slots");
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Output checks
+
+  function automatic logic owner_slot(output slot_record owner);
+    foreach (slots[k]) begin
+      if (slots[k].c0 + GRANT_CYCLE <= cycle && cycle <= slots[k].c0 + GRANT_CYCLE + SLOT_CYCLES - 1) begin
+        owner = slots[k];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_port_fields();
+    logic [31:0] outputs_used;
+    if ($isunknown({gnt_valid, gnt_port, gnt_parity, xbar_valid, xbar_input, xbar_parity, gnt_ready})) begin
+      fail("unknown value on a grant, crossbar or gnt_ready port");
+      return;
+    end
+    outputs_used = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (^{gnt_valid[i], gnt_port[5*i +: 5], gnt_parity[i]} !== 1'b1) begin
+        fail($sformatf("gnt_parity[%0d] wrong", i));
+      end
+      if (^{xbar_valid[i], xbar_input[5*i +: 5], xbar_parity[i]} !== 1'b1) begin
+        fail($sformatf("xbar_parity[%0d] wrong", i));
+      end
+      if (gnt_valid[i]) begin
+        int o;
+        o = int'(gnt_port[5*i +: 5]);
+        if (outputs_used[o]) begin
+          fail($sformatf("output %0d granted twice in one matching", o));
+        end
+        outputs_used[o] = 1'b1;
+        if (!xbar_valid[o] || int'(xbar_input[5*o +: 5]) != i) begin
+          fail($sformatf("gnt %0d>%0d has no matching xbar entry", i, o));
+        end
+      end
+      if (xbar_valid[i]) begin
+        int source;
+        source = int'(xbar_input[5*i +: 5]);
+        if (!gnt_valid[source] || int'(gnt_port[5*source +: 5]) != i) begin
+          fail($sformatf("xbar %0d<%0d has no matching gnt entry", i, source));
+        end
+      end
+    end
+    checks++;
+  endfunction
+
+  function automatic void compare_with_model(slot_record owner, grant_set seen);
+    model_branch kept [$];
+    if (!model_checking) begin
+      return;
+    end
+    foreach (branches[b]) begin
+      if (!branches[b].has_expected(owner.index)) begin
+        fail($sformatf("model gave no matching for slot %0d", owner.index));
+        stop_model("model out of step");
+        return;
+      end
+      if (branches[b].expected_for(owner.index) == seen) begin
+        kept.push_back(branches[b]);
+      end
+    end
+    if (kept.size() == 0) begin
+      fail($sformatf("slot %0d (c0 at cycle %0d) issued%s, model%s", owner.index, owner.c0,
+                     grant_text(seen), grant_text(branches[0].expected_for(owner.index))));
+      stop_model($sformatf("mismatch in slot %0d", owner.index));
+      return;
+    end
+    branches = kept;
+    slots_compared++;
+    foreach (branches[b]) begin
+      branches[b].retire_before(owner.index - 4);
+    end
+  endfunction
+
+  function automatic void open_window(slot_record owner, grant_set seen);
+    logic [31:0] enabled_in;
+    logic [31:0] enabled_out;
+    enabled_in = owner.cfg_old.input_enable | (owner.ambiguous ? owner.cfg_new.input_enable : '0);
+    enabled_out = owner.cfg_old.output_enable | (owner.ambiguous ? owner.cfg_new.output_enable : '0);
+    for (int i = 0; i < PORTS; i++) begin
+      int o;
+      int v;
+      if (!seen.valid[i]) begin
+        continue;
+      end
+      o = int'(seen.port[5*i +: 5]);
+      v = 32 * i + o;
+      granted[v]++;
+      total_granted++;
+      output_served[o]++;
+      if (granted[v] > accepted_high[v]) begin
+        fail($sformatf("slot %0d grants %0d>%0d beyond its %0d accepted requests", owner.index, i, o,
+                       accepted_high[v]));
+      end
+      if (!enabled_in[i] || !enabled_out[o]) begin
+        fail($sformatf("slot %0d grants %0d>%0d to a disabled port", owner.index, i, o));
+      end
+    end
+    windows_live++;
+    if (seen != previous_window) begin
+      matchings_changed++;
+    end
+    previous_window = seen;
+    if (measuring && seen.valid != 0) begin
+      matchings_issued++;
+      if (first_issue_cycle < 0) begin
+        first_issue_cycle = cycle;
+      end
+      last_issue_cycle = cycle;
+    end
+    compare_with_model(owner, seen);
+  endfunction
+
+  function automatic void check_windows();
+    slot_record owner;
+    grant_set seen;
+    seen.valid = gnt_valid;
+    seen.port = gnt_port;
+    if (owner_slot(owner) && !owner.abandoned) begin
+      if (cycle == owner.c0 + GRANT_CYCLE) begin
+        window_grants = seen;
+        window_slot = owner.index;
+        open_window(owner, seen);
+      end else if (window_slot != owner.index) begin
+        fail($sformatf("grant window of slot %0d not opened at its c21", owner.index));
+        window_slot = owner.index;
+        window_grants = seen;
+      end else if (seen != window_grants) begin
+        fail($sformatf("grants of slot %0d changed inside their window (c%0d)", owner.index,
+                       cycle - owner.c0));
+      end
+    end else begin
+      if (gnt_valid != 0 || xbar_valid != 0 || gnt_port != 0 || xbar_input != 0 ||
+          gnt_parity != '1 || xbar_parity != '1) begin
+        fail($sformatf("grant ports not idle outside a live window:%s", grant_text(seen)));
+      end
+    end
+    while (slots.size() > 0 && slots[0].c0 + GRANT_CYCLE + SLOT_CYCLES <= cycle) begin
+      void'(slots.pop_front());
+    end
+  endfunction
+
+  // Largest c0-to-first-grant-cycle latency, from the port values
+  function automatic void track_latency();
+    grant_set seen;
+    latency_watch kept [$];
+    if (!model_checking || branches.size() != 1) begin
+      watches.delete();
+      return;
+    end
+    if (latency_next_slot < branches[0].first_expected) begin
+      latency_next_slot = branches[0].first_expected;
+    end
+    while (branches[0].has_expected(latency_next_slot)) begin
+      grant_set expected;
+      logic distinct;
+      longint c0;
+      expected = branches[0].expected_for(latency_next_slot);
+      distinct = expected.valid != 0;
+      for (int back = 1; back <= 3; back++) begin
+        if (branches[0].has_expected(latency_next_slot - back) &&
+            branches[0].expected_for(latency_next_slot - back) == expected) begin
+          distinct = 1'b0;
+        end
+      end
+      c0 = -1;
+      foreach (slots[k]) begin
+        if (slots[k].index == latency_next_slot && !slots[k].abandoned) begin
+          c0 = slots[k].c0;
+        end
+      end
+      if (distinct && c0 >= 0) begin
+        latency_watch watch;
+        watch.c0 = c0;
+        watch.index = latency_next_slot;
+        watch.grants = expected;
+        watches.push_back(watch);
+      end
+      latency_next_slot++;
+    end
+    seen.valid = gnt_valid;
+    seen.port = gnt_port;
+    foreach (watches[w]) begin
+      if (seen == watches[w].grants) begin
+        int latency;
+        latency = int'(cycle - watches[w].c0);
+        if (latency > latency_largest) begin
+          latency_largest = latency;
+        end
+        if (latency < latency_smallest) begin
+          latency_smallest = latency;
+        end
+        latency_samples++;
+      end else if (cycle < watches[w].c0 + 40) begin
+        kept.push_back(watches[w]);
+      end
+    end
+    watches = kept;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Core reset
+
+  function automatic void clear_ledger();
+    for (int v = 0; v < 1024; v++) begin
+      accepted_low[v] = 0;
+      accepted_high[v] = 0;
+      granted[v] = 0;
+    end
+    total_accepted_low = 0;
+    total_accepted_high = 0;
+    total_granted = 0;
+  endfunction
+
+  function automatic void core_reset_seen();
+    in_reset = 1'b1;
+    reset_cycle = cycle;
+    resets_seen++;
+    aligned = 1'b0;
+    slots.delete();
+    unresolved.delete();
+    window_slot = -1;
+    clear_ledger();
+    drops_low = 0;
+    drops_high = 0;
+    drop_clear_low = 0;
+    drop_clear_high = 0;
+    last_parity_error_cycle = -1;
+    last_strobe_error_cycle = -1;
+    status_clear_cycle = cycle;
+    status_clear_settle = cycle;
+    cfg_now = RESET_CONFIG;
+    cfg_next = RESET_CONFIG;
+    cfg_pending = 1'b0;
+    slot_index = 0;
+    if (model_checking || model_stop_reason == "the model has no abandoned slots") begin
+      model_checking = 1'b1;
+      model_stop_reason = "";
+      restart_model();
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Negative-edge process: check the cycle's outputs, then drive its inputs
+
+  always @(negedge clk) begin
+    logic do_strobe;
+    logic starts;
+    logic ready_rise;
+    if (random != null && !finished) begin
+      cycle++;
+
+      // Follow the core reset and gnt_ready
+      if (rst_n !== 1'b1) begin
+        if (!in_reset || cycle == 1) begin
+          core_reset_seen();
+        end
+      end else if (in_reset) begin
+        in_reset = 1'b0;
+        release_cycle = cycle;
+        waiting_ready = 1'b1;
+      end
+      ready_rise = 1'b0;
+      if (cycle > reset_cycle + 2) begin
+        if (in_reset) begin
+          if (gnt_ready !== 1'b0) begin
+            fail("gnt_ready high during core reset");
+          end
+        end else if (waiting_ready) begin
+          if (gnt_ready === 1'b1) begin
+            waiting_ready = 1'b0;
+            ready_rise = 1'b1;
+            ready_cycle = cycle;
+            if (cycle - release_cycle < 32 || cycle - release_cycle > 64) begin
+              fail($sformatf("gnt_ready rose %0d cycles after reset release", cycle - release_cycle));
+            end
+          end else if (cycle - release_cycle > 64) begin
+            fail("gnt_ready still low 64 cycles after reset release");
+            waiting_ready = 1'b0;
+          end
+        end else if (gnt_ready !== 1'b1) begin
+          fail("gnt_ready fell without a core reset");
+        end
+
+        // Check the cycle's outputs
+        check_port_fields();
+        if (!in_reset && cycle > reset_cycle + 1) begin
+          check_windows();
+          track_latency();
+          if (probe_c0 >= 0 && probe_latency < 0 && gnt_valid[probe_input]) begin
+            probe_latency = int'(cycle - probe_c0);
+          end
+        end
+      end
+
+      if (cfg_pending && cfg_settle_cycle >= 0 && cycle > cfg_settle_cycle) begin
+        finalize_config();
+      end
+      resolve_ledger();
+
+      // Decide the strobe
+      do_strobe = 1'b0;
+      if (strobe_on_ready && ready_rise) begin
+        strobe_next = cycle;
+        strobe_on_ready = 1'b0;
+      end
+      if (cycle == strobe_next) begin
+        strobe_next = strobe_next + SLOT_CYCLES;
+        if (random.chance(skip_strobe_permille)) begin
+          missing_strobes++;
+        end else begin
+          do_strobe = 1'b1;
+        end
+      end
+      if (extra_strobes.size() > 0 && cycle == extra_strobes[0]) begin
+        void'(extra_strobes.pop_front());
+        do_strobe = 1'b1;
+      end
+      if (!strobe_enabled) begin
+        do_strobe = 1'b0;
+      end
+
+      // Follow the slot timer
+      starts = 1'b0;
+      if (!aligned) begin
+        if (!in_reset && do_strobe && gnt_ready === 1'b1) begin
+          aligned = 1'b1;
+          starts = 1'b1;
+          next_c0 = cycle + SLOT_CYCLES;
+        end
+      end else if (cycle == next_c0) begin
+        starts = 1'b1;
+        next_c0 = next_c0 + SLOT_CYCLES;
+      end else if (do_strobe) begin
+        strobe_out_of_phase();
+      end
+
+      // Drive requests
+      slot_start = do_strobe;
+      if (starts) begin
+        begin_slot(ready_rise);
+      end else if (do_strobe) begin
+        drive_requests(random_requests());
+      end else if (random.chance(noise_permille)) begin
+        drive_requests(noise_requests());
+      end else begin
+        drive_requests('0);
+      end
+      ready_previous = gnt_ready;
+
+      if (errors > 200) begin
+        finish_run();
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // Sequence helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_slots(int count);
+    wait_cycles(SLOT_CYCLES * count);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_ready(int limit_cycles);
+    for (int k = 0; k < limit_cycles; k++) begin
+      if (!in_reset && gnt_ready === 1'b1) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    fail("gnt_ready did not rise");
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring(2);
+    #1.7ns ring_rst_n = 1'b1;
+    wait_cycles(4);
+    #0.2ns rst_n = 1'b1;
+    wait_ready(100);
+    wait_ring(4);
+  endtask
+
+  // The phase of the cycle that follows the current clock edge
+  function automatic int next_phase();
+    return int'((cycle + 1 - next_c0) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES;
+  endfunction
+
+  task automatic wait_phase(int phase);
+    while (next_phase() != phase) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Every accepted cell has been granted; while a configuration window is
+  // still open, every cell surely accepted, and no grant for six slots
+  function automatic logic drained(int quiet_slots);
+    if (total_accepted_low == total_accepted_high) begin
+      return total_granted == total_accepted_low;
+    end
+    for (int v = 0; v < 1024; v++) begin
+      if (granted[v] < accepted_low[v]) begin
+        return 1'b0;
+      end
+    end
+    return quiet_slots >= 6;
+  endfunction
+
+  task automatic wait_drained(int limit_slots, string label);
+    int waited;
+    longint granted_before;
+    int quiet_slots;
+    waited = 0;
+    quiet_slots = 0;
+    while (!drained(quiet_slots) && waited < limit_slots) begin
+      granted_before = total_granted;
+      wait_slots(1);
+      waited++;
+      quiet_slots = (total_granted == granted_before) ? quiet_slots + 1 : 0;
+    end
+    if (!drained(quiet_slots)) begin
+      int listed;
+      fail($sformatf("%s: %0d cells still queued after %0d slots", label,
+                     total_accepted_high - total_granted, limit_slots));
+      listed = 0;
+      for (int v = 0; v < 1024 && listed < 8; v++) begin
+        if (accepted_low[v] != granted[v]) begin
+          string model_text;
+          model_text = "";
+          if (model_checking && branches.size() > 0) begin
+            model_text = $sformatf(", model count %0d, map %0d, S(%0d) = %0d",
+                                   branches[0].model.count(v / 32, v % 32),
+                                   branches[0].model.map_bit(v / 32, v % 32), v / 32,
+                                   branches[0].model.permutation[v / 32]);
+          end
+          note($sformatf("queued %0d>%0d: %0d accepted, %0d granted%s", v / 32, v % 32, accepted_low[v],
+                         granted[v], model_text));
+          listed++;
+        end
+      end
+      return;
+    end
+
+    // Check that no grant follows the last cell
+    granted_before = total_granted;
+    wait_slots(4);
+    if (total_granted != granted_before) begin
+      fail($sformatf("%s: grants after the queues were empty", label));
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // Ring accesses
+
+  task automatic ring_read(logic [15:0] address, output logic [31:0] value, output int status);
+    ring.read_register(address, value, status);
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string label);
+    logic [31:0] value;
+    int status;
+    ring_read(address, value, status);
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: read of 0x%04h answered %0d", label, address, status));
+    end else if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: register 0x%04h is 0x%08h, expected 0x%08h", label, address, value & mask,
+                     expected & mask));
+    end
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value, string label);
+    int status;
+    ring.write_register(address, value, status);
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: write of 0x%04h answered %0d", label, address, status));
+    end
+  endtask
+
+  // Write a configuration register; slots in the landing window get two readings
+  task automatic write_config(logic [15:0] address, logic [31:0] value, output int status);
+    slot_config target;
+    while (cfg_pending) begin
+      @(posedge clk);
+    end
+    target = cfg_now;
+    foreach (branches[b]) begin
+      branches[b].switched = 1'b0;
+      branches[b].switch_slot = -1;
+    end
+    case (address)
+      REG_CONTROL: target.control = value[2:0];
+      REG_INPUT_ENABLE: target.input_enable = value;
+      REG_OUTPUT_ENABLE: target.output_enable = value;
+      default: ;
+    endcase
+    cfg_next = target;
+    cfg_settle_cycle = -1;
+    cfg_window++;
+    cfg_pending_cycle = cycle;
+    cfg_pending = 1'b1;
+    ring.write_register(address, value, status);
+    if (status == int'(STATUS_DONE) || status == RING_LOST) begin
+      // Lands within 40 cycles of the answer
+      cfg_settle_cycle = cycle + 48;
+    end else begin
+      cfg_next = cfg_now;
+      cfg_pending = 1'b0;
+    end
+    while (cfg_pending) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic configure(logic [15:0] address, logic [31:0] value, string label);
+    int status;
+    write_config(address, value, status);
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: write of 0x%04h answered %0d", label, address, status));
+    end
+  endtask
+
+  // Read one count and hold it to the ledger, and to the model when asked
+  task automatic check_count(int input_port, int output_port, logic against_model, string label);
+    logic [31:0] value;
+    int status;
+    int v;
+    int accepted_before;
+    int granted_before;
+    int lowest;
+    int highest;
+    int start_slot_index;
+    v = 32 * input_port + output_port;
+    accepted_before = accepted_low[v];
+    granted_before = granted[v];
+    start_slot_index = slot_index;
+    ring_read(counter_address(input_port, output_port), value, status);
+    lowest = accepted_before - granted[v];
+    highest = accepted_high[v] - granted_before;
+    if (lowest < 0) begin
+      lowest = 0;
+    end
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: count %0d>%0d read answered %0d", label, input_port, output_port, status));
+      return;
+    end
+    if (value[31]) begin
+      fail($sformatf("%s: count %0d>%0d read with a parity error", label, input_port, output_port));
+    end
+    if (int'(value[19:0]) < lowest || int'(value[19:0]) > highest || value[30:20] != 0) begin
+      fail($sformatf("%s: count %0d>%0d read 0x%08h, ledger allows %0d to %0d", label, input_port,
+                     output_port, value, lowest, highest));
+    end
+    if (against_model && model_checking && branches.size() == 1) begin
+      int unsigned model_lowest;
+      int unsigned model_highest;
+      logic found;
+
+      // The model applies each slot's decrements one slot ahead of the counters
+      wait_slots(2);
+      model_lowest = 32'hFFFF_FFFF;
+      model_highest = 0;
+      found = 1'b0;
+      for (int row = 0; row < 8; row++) begin
+        if (model_counts_slot[row] >= start_slot_index - 3 && model_counts_slot[row] <= slot_index) begin
+          found = 1'b1;
+          if (model_counts[row][input_port][output_port] < model_lowest) begin
+            model_lowest = model_counts[row][input_port][output_port];
+          end
+          if (model_counts[row][input_port][output_port] > model_highest) begin
+            model_highest = model_counts[row][input_port][output_port];
+          end
+        end
+      end
+      checks++;
+      if (found && (int'(value[19:0]) < int'(model_lowest) || int'(value[19:0]) > int'(model_highest) + 1)) begin
+        fail($sformatf("%s: count %0d>%0d read %0d, model had %0d to %0d", label, input_port, output_port,
+                       value[19:0], model_lowest, model_highest));
+      end
+    end
+  endtask
+
+  task automatic check_drop_count(string label);
+    logic [31:0] value;
+    int status;
+    longint lowest;
+    longint highest;
+    lowest = drops_low - drop_clear_high;
+    ring_read(REG_DROP_COUNT, value, status);
+    highest = drops_high - drop_clear_low;
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: DROP_COUNT read answered %0d", label, status));
+    end else if (longint'(value) < lowest || longint'(value) > highest) begin
+      fail($sformatf("%s: DROP_COUNT %0d, expected %0d to %0d", label, value, lowest, highest));
+    end else begin
+      note($sformatf("%s: DROP_COUNT %0d", label, value));
+    end
+  endtask
+
+  task automatic clear_drop_count();
+    drop_clear_low = drops_low;
+    write_register(REG_DROP_COUNT, 32'd0, "DROP_COUNT clear");
+    wait_cycles(48);
+    drop_clear_high = drops_high;
+  endtask
+
+  // Sticky bits: set when their event came before the read, clear when none came since the last clear
+  task automatic check_status(string label);
+    logic [31:0] value;
+    int status;
+    longint start;
+    logic [31:0] must;
+    logic [31:0] may;
+    start = cycle;
+    ring_read(REG_STATUS, value, status);
+    must = '0;
+    may = '0;
+    must[STATUS_READY] = 1'b1;
+    may[STATUS_READY] = 1'b1;
+    if (last_strobe_error_cycle > status_clear_settle && last_strobe_error_cycle < start) begin
+      must[STATUS_STROBE_ERROR] = 1'b1;
+    end
+    if (last_strobe_error_cycle >= status_clear_cycle) begin
+      may[STATUS_STROBE_ERROR] = 1'b1;
+    end
+    if (last_parity_error_cycle > status_clear_settle && last_parity_error_cycle < start) begin
+      must[STATUS_REQUEST_PARITY] = 1'b1;
+    end
+    if (last_parity_error_cycle >= status_clear_cycle) begin
+      may[STATUS_REQUEST_PARITY] = 1'b1;
+    end
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: STATUS read answered %0d", label, status));
+    end else if ((value & must) != must || (value & ~may) != 0) begin
+      fail($sformatf("%s: STATUS 0x%03h, must have 0x%03h, may have 0x%03h", label, value, must, may));
+    end else begin
+      note($sformatf("%s: STATUS 0x%03h", label, value));
+    end
+  endtask
+
+  task automatic clear_status();
+    status_clear_cycle = cycle;
+    write_register(REG_STATUS, 32'h0000_000F, "STATUS clear");
+    wait_cycles(48);
+    status_clear_settle = cycle;
+  endtask
+
+  task automatic print_figures();
+    real slot_cycles;
+    slot_cycles = 0.0;
+    if (matchings_issued > 1) begin
+      slot_cycles = real'(last_issue_cycle - first_issue_cycle) / real'(matchings_issued - 1);
+    end
+    $display("FIGURE slot_cycles %0.3f", slot_cycles);
+    $display("FIGURE request_grant_cycles %0d", latency_largest);
+    note($sformatf("%0d issued matchings measured, latency %0d to %0d over %0d slots", matchings_issued,
+                   latency_smallest, latency_largest, latency_samples));
+    if (matchings_issued < 100 || slot_cycles != 8.0) begin
+      fail($sformatf("slot_cycles %0.3f over %0d matchings, must be 8", slot_cycles, matchings_issued));
+    end
+    if (latency_samples < 100 || latency_largest > LATENCY_LIMIT || latency_largest != GRANT_CYCLE) begin
+      fail($sformatf("request_grant_cycles %0d over %0d slots, must be %0d", latency_largest,
+                     latency_samples, GRANT_CYCLE));
+    end
+  endtask
+
+  task automatic check_model_health();
+    if (model_checking && branches.size() > 0 && branches[0].model.underflow_count() != 0) begin
+      fail("the model decremented a zero count");
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // Directed requests
+
+  function automatic request_set no_requests();
+    request_set requests;
+    requests = '0;
+    requests.parity_ok = '1;
+    return requests;
+  endfunction
+
+  function automatic request_set add_request(request_set requests, int input_port, int output_port);
+    requests.valid[input_port] = 1'b1;
+    requests.dest[5*input_port +: 5] = 5'(output_port);
+    requests.parity_ok[input_port] = 1'b1;
+    return requests;
+  endfunction
+
+  task automatic wait_directed();
+    while (directed.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_slots(1);
+  endtask
+
+  task automatic core_reset_pulse(int hold_cycles);
+    @(posedge clk);
+    #0.3ns rst_n = 1'b0;
+    wait_cycles(hold_cycles);
+    #0.3ns rst_n = 1'b1;
+    wait_ready(100);
+  endtask
+
+  // Hold the ring reset from offset_ns after the next header is sampled
+  task automatic ring_reset_after_header(int offset_ns);
+    do begin
+      @(posedge ring_clk);
+    end while (ring.in_valid !== 1'b1);
+    #(offset_ns * 1ns);
+    ring_rst_n = 1'b0;
+    wait_ring(2);
+    #1ns ring_rst_n = 1'b1;
+
+    // Let the node's reset synchronizer release it: the first frame may start at the third edge
+    wait_ring(2);
+  endtask
+
+  // Read one count right after a reset: lost, error and busy answers are retried
+  task automatic read_count_after_reset(int input_port, int output_port, string label);
+    logic [31:0] value;
+    int status;
+    int v;
+    int accepted_before;
+    int granted_before;
+    int lowest;
+    int highest;
+    int first_status;
+    v = 32 * input_port + output_port;
+    accepted_before = accepted_low[v];
+    granted_before = granted[v];
+    first_status = -1;
+    status = RING_LOST;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_read(counter_address(input_port, output_port), value, status);
+      if (first_status < 0) begin
+        first_status = status;
+      end
+      if (status == int'(STATUS_DONE)) begin
+        break;
+      end
+      if (status != RING_LOST && status != int'(STATUS_ERROR)) begin
+        break;
+      end
+      wait_ring(1);
+    end
+    lowest = accepted_before - granted[v];
+    highest = accepted_high[v] - granted_before;
+    if (lowest < 0) begin
+      lowest = 0;
+    end
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("%s: count %0d>%0d read answered %0d", label, input_port, output_port, status));
+    end else if (int'(value[19:0]) < lowest || int'(value[19:0]) > highest || value[31:20] != 0) begin
+      fail($sformatf("%s: count %0d>%0d read 0x%08h, ledger allows %0d to %0d", label, input_port,
+                     output_port, value, lowest, highest));
+    end else begin
+      note($sformatf("%s: count %0d>%0d = %0d (first answer %0d)", label, input_port, output_port,
+                     value[19:0], first_status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int measured_slots;
+    measured_slots = 1200;
+    void'($value$plusargs("slots=%d", measured_slots));
+    bring_up();
+    note($sformatf("uniform traffic at 95%% load for %0d slots", measured_slots));
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 950;
+    wait_slots(30);
+    measuring = 1'b1;
+    wait_slots(measured_slots);
+    measuring = 1'b0;
+    traffic = TRAFFIC_IDLE;
+    note("traffic stopped");
+    wait_drained(1000, "workload");
+    print_figures();
+    note("reading back counts");
+    for (int i = 0; i < PORTS; i++) begin
+      check_count(i, random.below(PORTS), 1'b1, "drained");
+    end
+    check_status("after workload");
+  endtask
+
+  task automatic run_hotspot();
+    bring_up();
+    load_permille = 600;
+    hot_permille = 250;
+    for (int round = 0; round < 4; round++) begin
+      hot_port = (7 + 11 * round) % PORTS;
+      note($sformatf("hotspot on output %0d", hot_port));
+      traffic = TRAFFIC_HOTSPOT;
+      wait_slots(100);
+      traffic = TRAFFIC_IDLE;
+      wait_slots(4);
+      note("quiet period: counts against the ledger and the model");
+      for (int k = 0; k < 4; k++) begin
+        check_count(random.below(PORTS), hot_port, 1'b1, "hot, quiet");
+        check_count(random.below(PORTS), random.below(PORTS), 1'b1, "cold, quiet");
+      end
+    end
+    note("readback under load");
+    traffic = TRAFFIC_HOTSPOT;
+    for (int k = 0; k < 4; k++) begin
+      check_count(random.below(PORTS), hot_port, 1'b0, "hot, loaded");
+    end
+    traffic = TRAFFIC_IDLE;
+    check_status("after hotspot");
+  endtask
+
+  task automatic run_drain();
+    bring_up();
+    inspect_cases = 1'b1;
+
+    // Single cells and short bursts on an idle switch
+    for (int n = 0; n < 12; n++) begin
+      int i;
+      int o;
+      int burst;
+      int gap;
+      request_set single;
+      i = random.below(PORTS);
+      o = random.below(PORTS);
+      burst = n % 3 + 1;
+      gap = (n / 3) % 2;
+      probe_input = i;
+      probe_armed = 1'b1;
+      single = add_request(no_requests(), i, o);
+      for (int b = 0; b < burst; b++) begin
+        directed.push_back(single);
+        if (gap != 0) begin
+          directed.push_back(no_requests());
+        end
+      end
+      wait_directed();
+      wait_drained(20, "burst");
+      // The previous slot's fallback may take the cell at c13, through the map
+      checks++;
+      if (probe_latency < 0 || probe_latency > GRANT_CYCLE) begin
+        fail($sformatf("first grant of %0d>%0d came %0d cycles after its c0", i, o, probe_latency));
+      end
+      note($sformatf("%0d cells to %0d>%0d, first granted %0d cycles after c0", burst, i, o, probe_latency));
+      check_count(i, o, 1'b1, $sformatf("after %0d cells to %0d>%0d", burst, i, o));
+    end
+
+    // A request that lands during an earlier slot's fallback and is the next slot's A' edge
+    for (int n = 0; n < 6; n++) begin
+      int x;
+      int y;
+      int z;
+      int w;
+      int v;
+      request_set requests;
+      x = random.below(PORTS);
+      y = (x + 1 + random.below(PORTS - 1)) % PORTS;
+      z = random.below(PORTS);
+      w = (y + 1 + random.below(PORTS - 2)) % PORTS;
+      if (w == x) begin
+        w = (w + 1) % PORTS;
+      end
+      v = (z + 1 + random.below(PORTS - 1)) % PORTS;
+      requests = add_request(no_requests(), x, z);
+      requests = add_request(requests, y, z);
+      directed.push_back(requests);
+      directed.push_back(no_requests());
+      directed.push_back(add_request(no_requests(), w, v));
+      wait_directed();
+      wait_drained(20, "fallback case");
+      check_count(x, z, 1'b1, "fallback case");
+      check_count(y, z, 1'b1, "fallback case");
+      check_count(w, v, 1'b1, "fallback case");
+    end
+
+    // Increments two slots after a fallback grant of the same VOQ
+    react_fallback = 1'b1;
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 200;
+    spread = 3;
+    wait_slots(300);
+    traffic = TRAFFIC_IDLE;
+    react_fallback = 1'b0;
+    wait_drained(200, "colliding traffic");
+    note($sformatf("fallback grants %0d, then A' edge %0d (taken %0d), from the next slot's request %0d",
+                   fallback_grants_seen, fallback_then_arrival, fallback_then_arrival_taken,
+                   fallback_from_next_request));
+    note($sformatf("increments two slots after a fallback grant %0d, %0d of them at a count of 2",
+                   fallback_increments, fallback_increments_at_two));
+    checks++;
+    if (fallback_then_arrival_taken == 0 || fallback_from_next_request == 0 || fallback_increments_at_two == 0) begin
+      fail("a fallback case was not reached");
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      check_count(i, (i + random.below(3)) % PORTS, 1'b1, "drained");
+    end
+    check_status("after drain");
+  endtask
+
+  task automatic run_perm_change();
+    int slots_run;
+    slots_run = 600;
+    void'($value$plusargs("slots=%d", slots_run));
+    bring_up();
+    track_permutation = 1'b1;
+    traffic = TRAFFIC_PERMUTATION;
+    load_permille = 1000;
+    note("a random permutation of requests every slot");
+    wait_slots(slots_run);
+    traffic = TRAFFIC_IDLE;
+    track_permutation = 1'b0;
+    wait_drained(500, "perm_change");
+    note($sformatf("S changed in %0d of %0d slots, the issued matching in %0d of %0d windows",
+                   permutation_changes, permutation_slots, matchings_changed, windows_live));
+    checks++;
+    if (permutation_changes * 10 < permutation_slots * 9) begin
+      fail("S changed in fewer than 90% of the slots");
+    end
+    for (int k = 0; k < 16; k++) begin
+      check_count(random.below(PORTS), random.below(PORTS), 1'b1, "drained");
+    end
+  endtask
+
+  task automatic run_reset_first();
+    int pairs [3][3];
+    logic [31:0] value;
+    int status;
+    int compared_before;
+    pairs = '{'{0, 1, 0}, '{3, 17, 9}, '{31, 30, 31}};
+
+    // Two requests to one output in the first slot after each reset
+    for (int c = 0; c < 3; c++) begin
+      request_set requests;
+      requests = add_request(no_requests(), pairs[c][0], pairs[c][2]);
+      requests = add_request(requests, pairs[c][1], pairs[c][2]);
+      directed.push_back(requests);
+      note($sformatf("reset, then %0d>%0d and %0d>%0d in slot 0", pairs[c][0], pairs[c][2], pairs[c][1],
+                     pairs[c][2]));
+      if (c == 0) begin
+        bring_up();
+      end else begin
+        core_reset_pulse(10);
+      end
+      wait_directed();
+      wait_drained(10, "first slot");
+      check_count(pairs[c][0], pairs[c][2], 1'b1, "first slot");
+      check_count(pairs[c][1], pairs[c][2], 1'b1, "first slot");
+    end
+
+    // Core reset alone in mid-traffic
+    configure(REG_CONTROL, 32'd2, "CONTROL");
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 700;
+    wait_slots(60);
+    note("core reset in mid-traffic");
+    @(posedge clk);
+    #0.3ns rst_n = 1'b0;
+    ring_read(REG_ID, value, status);
+    checks++;
+    if (status != int'(STATUS_ERROR)) begin
+      fail($sformatf("read during core reset answered %0d", status));
+    end
+    #0.3ns rst_n = 1'b1;
+    wait_ready(100);
+    wait_ring(3);
+    expect_register(REG_CONTROL, 32'd3, '1, "CONTROL after core reset");
+    check_drop_count("after core reset");
+    wait_slots(60);
+
+    // Ring reset alone in mid-traffic
+    configure(REG_CONTROL, 32'd2, "CONTROL");
+    wait_slots(10);
+    compared_before = slots_compared;
+    note("ring reset in mid-traffic");
+    @(posedge ring_clk);
+    #2ns ring_rst_n = 1'b0;
+    wait_ring(3);
+    #1ns ring_rst_n = 1'b1;
+    wait_slots(20);
+    expect_register(REG_CONTROL, 32'd2, '1, "CONTROL after ring reset");
+    wait_slots(20);
+    checks++;
+    if (!model_checking || slots_compared < compared_before + 40) begin
+      fail("scheduling did not run on through the ring reset");
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_drained(300, "reset_first");
+    for (int k = 0; k < 8; k++) begin
+      check_count(random.below(PORTS), random.below(PORTS), 1'b1, "drained");
+    end
+    check_status("after resets");
+  endtask
+
+  task automatic run_ring_phase();
+    logic [7:0] phases_seen;
+    int controls [8];
+    longint slot0_c0;
+    int disabled_output;
+    phases_seen = '0;
+    controls = '{1, 3, 0, 2, 1, 3, 2, 3};
+    disabled_output = 0;
+    bring_up();
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 900;
+    wait_slots(20);
+    slot0_c0 = next_c0 - longint'(SLOT_CYCLES) * longint'(slot_index);
+    for (int k = 0; k < 16; k++) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      string label;
+      int target;
+      int header_phase;
+      longint header_cycle;
+      int status;
+      case (k % 4)
+        0, 1: begin
+          address = REG_CONTROL;
+          value = 32'(controls[(k / 4) * 2 + k % 4]);
+          label = $sformatf("CONTROL %0d to %0d", cfg_now.control, value);
+        end
+        2: begin
+          disabled_output = random.below(PORTS);
+          address = REG_OUTPUT_ENABLE;
+          value = ~(32'h1 << disabled_output);
+          label = $sformatf("output %0d disabled", disabled_output);
+        end
+        default: begin
+          address = REG_OUTPUT_ENABLE;
+          value = '1;
+          label = $sformatf("output %0d enabled", disabled_output);
+        end
+      endcase
+
+      // Aim the header at phase k mod 8; it is sampled two ring cycles on
+      target = k % 8;
+      for (int tries = 0; tries < 64; tries++) begin
+        @(posedge ring_clk);
+        #1ns;
+        if ((next_phase() + 23) % SLOT_CYCLES == target) begin
+          break;
+        end
+      end
+      header_cycle = -1;
+      fork
+        write_config(address, value, status);
+        begin
+          do begin
+            @(posedge ring_clk);
+          end while (ring.in_valid !== 1'b1);
+          header_cycle = cycle;
+        end
+      join
+      checks++;
+      if (status != int'(STATUS_DONE)) begin
+        fail($sformatf("%s: write answered %0d", label, status));
+      end
+      header_phase = int'((header_cycle - slot0_c0) % SLOT_CYCLES);
+      phases_seen[header_phase] = 1'b1;
+
+      // Let the trace comparison settle which slot took the new value
+      wait_slots(10);
+      if (model_checking) begin
+        string firsts;
+        firsts = "";
+        foreach (branches[b]) begin
+          firsts = {firsts, $sformatf(" %0d", branches[b].switch_slot)};
+        end
+        if (branches.size() == 1) begin
+          note($sformatf("%s: header at phase %0d (cycle %0d), new value from slot%s (c0 %0d cycles after)",
+                         label, header_phase, header_cycle, firsts,
+                         slot0_c0 + SLOT_CYCLES * branches[0].switch_slot - header_cycle));
+        end else begin
+          note($sformatf("%s: header at phase %0d, readings still open, first new slot one of%s", label,
+                         header_phase, firsts));
+        end
+      end
+    end
+    checks++;
+    if (phases_seen != 8'hFF) begin
+      fail($sformatf("header phases covered 0x%02h, not all eight", phases_seen));
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_drained(300, "ring_phase");
+    check_status("after ring writes");
+  endtask
+
+  task automatic run_ring_reset();
+    bring_up();
+
+    // Build large counts on (i, 0) for inputs 0 to 15
+    sending_inputs = 32'h0000_FFFF;
+    traffic = TRAFFIC_HOTSPOT;
+    hot_port = 0;
+    hot_permille = 1000;
+    load_permille = 1000;
+    wait_slots(30);
+
+    // Keep traffic clear of (16..24, 10), which stay at zero
+    sending_inputs = '1;
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 600;
+    spread = 8;
+    for (int k = 0; k < 11; k++) begin
+      int offset_ns;
+      int write_status;
+      logic [31:0] control;
+      logic [31:0] value;
+      int status;
+      int read_status;
+      logic [31:0] read_value;
+      offset_ns = 4 * k;
+
+      // During a write
+      control = (cfg_now.control == 3'd3) ? 32'd7 : 32'd3;
+      write_status = -1;
+      fork
+        ring.write_register(REG_CONTROL, control, write_status);
+        ring_reset_after_header(offset_ns);
+      join
+      status = RING_LOST;
+      for (int attempt = 0; attempt < 8 && status != int'(STATUS_DONE); attempt++) begin
+        ring_read(REG_CONTROL, value, status);
+      end
+      checks++;
+      if (status != int'(STATUS_DONE)) begin
+        fail($sformatf("CONTROL read after ring reset answered %0d", status));
+      end else if (value != control && (value != 32'(cfg_now.control) || write_status == int'(STATUS_DONE))) begin
+        fail($sformatf("CONTROL 0x%0h after a write of 0x%0h answered %0d and a ring reset %0d ns after it",
+                       value, control, write_status, offset_ns));
+      end else begin
+        note($sformatf("write answered %0d, ring reset %0d ns after its header: CONTROL %0d", write_status,
+                       offset_ns, value));
+        cfg_now.control = value[2:0];
+      end
+
+      // During a readback
+      read_status = -1;
+      fork
+        ring.read_register(counter_address(k % 16, 0), read_value, read_status);
+        ring_reset_after_header(offset_ns);
+      join
+      read_count_after_reset(16 + k % 9, 10, $sformatf("first read after reset at %0d ns", offset_ns));
+      check_count(k % 16, 0, 1'b0, "second read after reset");
+    end
+    traffic = TRAFFIC_IDLE;
+    checks++;
+    if (!model_checking) begin
+      fail("trace comparison did not run through the ring resets");
+    end
+    check_status("after ring resets");
+  endtask
+
+  task automatic run_core_reset();
+    bring_up();
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 500;
+    spread = 8;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        int held;
+        logic [31:0] answer_header;
+        logic [31:0] answer_data;
+        logic lost;
+        logic [31:0] value;
+        int status;
+        request_set requests;
+        held = pass * 8 + phase;
+
+        // Queue cells on (0..15, 0), then leave a readback of one pending
+        requests = no_requests();
+        for (int i = 0; i < 16; i++) begin
+          requests = add_request(requests, i, 0);
+        end
+        repeat (3) begin
+          directed.push_back(requests);
+        end
+        wait_directed();
+        ring.transact(frame_header(OP_READ, counter_address(held, 0)), 32'd0, answer_header, answer_data, lost);
+        checks++;
+        if (lost || answer_header[23:20] != STATUS_PENDING) begin
+          fail($sformatf("readback before core reset answered 0x%08h", answer_header));
+        end
+
+        // Reset with the strobe running, and access the ring during it
+        wait_cycles(random.below(8));
+        #0.3ns rst_n = 1'b0;
+        ring_read(REG_ID, value, status);
+        checks++;
+        if (status != int'(STATUS_ERROR)) begin
+          fail($sformatf("read during core reset answered %0d", status));
+        end
+
+        // Release at this phase of the strobe
+        while (((cycle + 1 - strobe_next) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES != phase) begin
+          @(posedge clk);
+        end
+        if (pass == 1) begin
+          strobe_on_ready = 1'b1;
+          first_ready_requests = add_request(no_requests(), 16 + phase, 5);
+        end
+        #0.3ns rst_n = 1'b1;
+        note($sformatf("core reset released at strobe phase %0d%s", phase,
+                       pass == 1 ? ", strobe and request in the first ready cycle" : ""));
+        while (gnt_ready !== 1'b1) begin
+          @(posedge clk);
+        end
+        read_count_after_reset(held, 0, "first read after gnt_ready");
+        check_status("after core reset");
+      end
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_drained(300, "core_reset");
+    for (int k = 0; k < 8; k++) begin
+      check_count(random.below(16), 0, 1'b1, "drained");
+    end
+  endtask
+
+  task automatic run_strobe();
+    bring_up();
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 700;
+    spread = 4;
+    noise_permille = 300;
+    skip_strobe_permille = 100;
+    wait_slots(80);
+    check_status("missing strobes and noise only");
+    for (int k = 0; k < 14; k++) begin
+      int offset;
+      offset = 1 + k % 7;
+      wait_slots(10);
+      @(posedge clk);
+      extra_strobes.push_back(next_c0 + offset);
+      if (k == 13) begin
+        extra_strobes.push_back(next_c0 + offset + 3);
+      end
+    end
+    wait_slots(10);
+    note($sformatf("%0d strobes out of phase, %0d missing", out_of_phase_strobes, missing_strobes));
+    check_status("after out-of-phase strobes");
+    check_status("sticky");
+    clear_status();
+    check_status("after clear");
+    traffic = TRAFFIC_IDLE;
+    skip_strobe_permille = 0;
+    wait_drained(400, "strobe");
+    for (int i = 0; i < PORTS; i++) begin
+      check_count(i, (i + random.below(4)) % PORTS, 1'b0, "drained");
+    end
+  endtask
+
+  task automatic run_ports();
+    logic [31:0] value;
+    int status;
+    logic [31:0] header;
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    logic lost;
+    int served_before;
+    int windows_before;
+    int busy_answers;
+    bring_up();
+
+    note("register reset values");
+    expect_register(REG_ID, ID_VALUE, '1, "ID");
+    expect_register(REG_CONTROL, 32'd3, '1, "CONTROL");
+    expect_register(REG_INPUT_ENABLE, '1, '1, "INPUT_ENABLE");
+    expect_register(REG_OUTPUT_ENABLE, '1, '1, "OUTPUT_ENABLE");
+    expect_register(REG_STATUS, 32'h100, '1, "STATUS");
+    expect_register(REG_DROP_COUNT, 32'd0, '1, "DROP_COUNT");
+
+    note("unknown addresses and read-only fields");
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] address;
+      address = (k == 0) ? 16'h0006 : (k == 1) ? 16'h0FFF : (k == 2) ? 16'h1400 : 16'hFFFF;
+      ring_read(address, value, status);
+      checks++;
+      if (status != int'(STATUS_ERROR)) begin
+        fail($sformatf("read of unknown address 0x%04h answered %0d", address, status));
+      end
+    end
+    // A write to an unknown address is taken and changes nothing
+    ring.write_register(16'h0006, 32'd1, status);
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("write of unknown address answered %0d", status));
+    end
+    ring.write_register(REG_ID, 32'd0, status);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
+    configure(REG_CONTROL, 32'hFFFF_FFFF, "CONTROL");
+    expect_register(REG_CONTROL, 32'd7, '1, "CONTROL unlisted bits");
+    configure(REG_CONTROL, 32'd3, "CONTROL");
+    write_register(REG_STATUS, 32'hFFFF_FFFF, "STATUS");
+    expect_register(REG_STATUS, 32'h100, '1, "STATUS after writing ones");
+
+    note("frames that pass unchanged");
+    header = {OP_READ, 6'h14, 4'd0, 4'd0, REG_CONTROL};
+    ring.transact(header, 32'h1234_5678, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header != header || answer_data != 32'h1234_5678) begin
+      fail($sformatf("frame for node 0x14 came back 0x%08h 0x%08h", answer_header, answer_data));
+    end
+    header = {OP_WRITE, NODE_ADDRESS, 4'd2, 4'd5, REG_CONTROL};
+    ring.transact(header, 32'd1, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header != header || answer_data != 32'd1) begin
+      fail($sformatf("answered write came back 0x%08h 0x%08h", answer_header, answer_data));
+    end
+    expect_register(REG_CONTROL, 32'd3, '1, "CONTROL after an answered frame");
+
+    note("busy answers and held read data");
+    ring.transact(frame_header(OP_READ, REG_ID), 32'd0, answer_header, answer_data, lost);
+    busy_answers = 0;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring.transact(frame_header(OP_WRITE, REG_CONTROL), 32'd3, answer_header, answer_data, lost);
+      if (answer_header[23:20] != STATUS_BUSY) begin
+        break;
+      end
+      busy_answers++;
+    end
+    checks++;
+    if (lost || answer_header[23:20] != STATUS_DONE) begin
+      fail($sformatf("write after a pending read answered 0x%08h", answer_header));
+    end
+    note($sformatf("%0d busy answers before the write was taken", busy_answers));
+    ring.transact(frame_header(OP_READ, REG_CONTROL), 32'd0, answer_header, answer_data, lost);
+    wait_ring(12);
+    ring.transact(frame_header(OP_READ, REG_INPUT_ENABLE), 32'd0, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header[23:20] != STATUS_PENDING) begin
+      fail($sformatf("read of another address with data held answered 0x%08h", answer_header));
+    end
+    wait_ring(12);
+    ring.transact(frame_header(OP_READ, REG_INPUT_ENABLE), 32'd0, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header[23:20] != STATUS_DONE || answer_data != '1) begin
+      fail($sformatf("held read came back 0x%08h 0x%08h", answer_header, answer_data));
+    end
+    ring.transact(frame_header(OP_READ, REG_CONTROL), 32'd0, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header[23:20] != STATUS_PENDING) begin
+      fail($sformatf("dropped read data was still served: 0x%08h", answer_header));
+    end
+    expect_register(REG_CONTROL, 32'd3, '1, "CONTROL");
+
+    note("bad request parity");
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 500;
+    bad_parity_permille = 150;
+    wait_slots(40);
+    traffic = TRAFFIC_IDLE;
+    bad_parity_permille = 0;
+    wait_slots(4);
+    check_drop_count("bad parity");
+    check_status("bad parity");
+    clear_status();
+    check_status("cleared");
+
+    note("requests outside c0");
+    noise_permille = 800;
+    wait_slots(30);
+    noise_permille = 0;
+    wait_slots(2);
+    check_status("noise only");
+    check_drop_count("noise only");
+    clear_drop_count();
+    check_drop_count("cleared");
+
+    note("disabled input with a large queue");
+    sending_inputs = 32'h0000_0030;
+    traffic = TRAFFIC_HOTSPOT;
+    hot_port = 9;
+    hot_permille = 1000;
+    load_permille = 1000;
+    wait_slots(40);
+    configure(REG_INPUT_ENABLE, ~(32'h1 << 4), "disable input 4");
+    sending_inputs = 32'h0000_00F0;
+    load_permille = 500;
+    wait_slots(4);
+    served_before = output_served[9];
+    windows_before = windows_live;
+    wait_slots(30);
+    note($sformatf("output 9 served in %0d of %0d slots with input 4 disabled", output_served[9] - served_before,
+                   windows_live - windows_before));
+    checks++;
+    if (output_served[9] - served_before < windows_live - windows_before - 1) begin
+      fail("output 9 starved behind the disabled input 4");
+    end
+    check_count(4, 9, 1'b1, "disabled input");
+    traffic = TRAFFIC_IDLE;
+    configure(REG_INPUT_ENABLE, '1, "enable input 4");
+    wait_drained(200, "input 4 enabled again");
+    check_count(4, 9, 1'b1, "input 4 drained");
+    check_count(5, 9, 1'b1, "input 5 drained");
+
+    note("disabled output with queued cells");
+    sending_inputs = 32'h0000_00FF;
+    traffic = TRAFFIC_HOTSPOT;
+    hot_port = 12;
+    wait_slots(10);
+    configure(REG_OUTPUT_ENABLE, ~(32'h1 << 12), "disable output 12");
+    sending_inputs = '1;
+    traffic = TRAFFIC_UNIFORM;
+    load_permille = 500;
+    wait_slots(4);
+    served_before = output_served[12];
+    wait_slots(30);
+    checks++;
+    if (output_served[12] != served_before) begin
+      fail("disabled output 12 was granted");
+    end
+    check_count(0, 12, 1'b1, "disabled output");
+    check_count(1, 12, 1'b1, "disabled output");
+    traffic = TRAFFIC_IDLE;
+    configure(REG_OUTPUT_ENABLE, '1, "enable output 12");
+    wait_drained(200, "output 12 enabled again");
+    check_count(0, 12, 1'b1, "output 12 drained");
+    check_drop_count("after enables");
+    clear_drop_count();
+    check_drop_count("cleared");
+    check_status("end of ports");
+  endtask
+
+  //--------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    ring.trace = $test$plusargs("ring_trace");
+    random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    restart_model();
+    note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "hotspot": run_hotspot();
+      "drain": run_drain();
+      "perm_change": run_perm_change();
+      "reset_first": run_reset_first();
+      "ring_phase": run_ring_phase();
+      "ring_reset": run_ring_reset();
+      "core_reset": run_core_reset();
+      "strobe": run_strobe();
+      "ports": run_ports();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_model_health();
+    finish_run();
+  end
+
+endmodule
