@@ -17,8 +17,16 @@ m7   merge_engine global route   0.0     0.0       not run  0      not run   124
 r12  xbar_sched   global route   +26.9   0.0       not run  0      not run   274.2 x 277.8             ``floorplan_second_pass.rst``
 h1   merge_engine global route   0.0     0.0       not run  0      not run   124.4 x 185.5             ``floorplan_second_pass.rst``
 h1   xbar_sched   global route   -1.3    -0.001    not run  0      not run   274.2 x 277.8             ``floorplan_second_pass.rst``
+C1   merge_engine global route   0.0     0.0       not run  1      not run   124.4 x 185.5             ``../README.rst``
+C1   xbar_sched   global route   +26.1   0.0       not run  15     not run   274.2 x 277.8             ``../README.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run h1 is a clean rebuild of both levels from commit 348f77a with the
 second floorplan; r12 was the same floorplan on a working copy of the top
 RTL just before that commit.
+
+Run C1 is the CI run of commit a6f3ec8 at 4 threads. Its top WNS is on
+the core clock; the ring clock had a 123.7 ps miss into the ring node's
+``held_valid``, a crossing register that the constraints did not bound
+yet. On global routes without repair C1 read -21.4 ps in the partition
+and -140.4 ps in the top.
