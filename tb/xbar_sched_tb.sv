@@ -1011,7 +1011,7 @@ module xbar_sched_tb;
   end
 
   //--------------------------------------------------------------------
-  // Sequence helpers
+  // Sequence tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
