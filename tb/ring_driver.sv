@@ -19,17 +19,26 @@ interface ring_driver (
   logic [31:0] send_queue [$];
   logic [31:0] received_word [$];
   int received_cycle [$];
-  int sent_cycle = -100;
-  logic checking = 1'b1;
   logic reset_seen = 1'b0;
   logic trace = 1'b0;
+  int edges_since_release = 0;
 
   task automatic fail(string text);
     errors++;
     if (errors <= 20) begin
-      $display("ERROR %0t ns ring: %s", $realtime, text);
+      $display("ERROR %0t ring: %s", $realtime, text);
     end
   endtask
+
+  // Count edges since the ring reset rose: the node leaves reset at the
+  // second, so the first header may be sampled at the third
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      edges_since_release = 0;
+    end else if (edges_since_release < 1000) begin
+      edges_since_release++;
+    end
+  end
 
   // Send, receive and check pass-through on one edge, so no two
   // processes race on the ring signals
@@ -41,7 +50,7 @@ interface ring_driver (
     end
 
     // Check the one-cycle pass-through
-    if (checking && ring_rst_n && ring_cycle - reset_release_cycle > 4 && sent_cycle - reset_release_cycle > 4) begin
+    if (ring_rst_n && ring_cycle - reset_release_cycle > 4) begin
       if (out_valid !== in_valid) begin
         fail($sformatf("ring_out_valid %b one cycle after ring_in_valid %b", out_valid, in_valid));
       end
@@ -63,12 +72,11 @@ interface ring_driver (
     end
 
     // Drive the next word; a reset drops what is queued, so the first
-    // word after it is a header
-    sent_cycle = ring_cycle;
+    // word after it is a header, and words wait until the node is out of reset
     if (!ring_rst_n) begin
       send_queue.delete();
     end
-    if (send_queue.size() > 0) begin
+    if (send_queue.size() > 0 && ring_rst_n && edges_since_release >= 2) begin
       in_valid <= 1'b1;
       in_data <= send_queue.pop_front();
     end else begin
@@ -117,6 +125,13 @@ interface ring_driver (
     return answer[29:24] == header[29:24] && answer[19:0] == header[19:0];
   endfunction
 
+  // Allow a garbled answer only to a frame that met a ring reset
+  task automatic check_echo(logic [31:0] header, logic [31:0] answer);
+    if (edges_since_release > 12) begin
+      fail($sformatf("frame 0x%08h came back as 0x%08h", header, answer));
+    end
+  endtask
+
   // Write one register; busy answers are retried
   task automatic write_register(input logic [15:0] address, input logic [31:0] value, output int status);
     logic [31:0] header;
@@ -132,6 +147,7 @@ interface ring_driver (
         return;
       end
       if (!echo_matches(header, answer_header)) begin
+        check_echo(header, answer_header);
         status = RING_LOST;
         return;
       end
@@ -163,6 +179,7 @@ interface ring_driver (
         return;
       end
       if (!echo_matches(header, answer_header)) begin
+        check_echo(header, answer_header);
         status = RING_LOST;
         return;
       end

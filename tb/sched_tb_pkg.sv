@@ -2,7 +2,7 @@
 
 package sched_tb_pkg;
 
-  import sched_model_pkg::*;
+  import sched_model_pkg::sched_model;
 
   localparam int PORTS = 32;
   localparam int SLOT_CYCLES = 8;
@@ -212,7 +212,7 @@ package sched_tb_pkg;
     // Keep a short tail for the latency search
     function void retire_before(int slot);
       while (expected.size() > 0 && first_expected < slot) begin
-        void'(expected.pop_front());
+        expected.delete(0);
         first_expected++;
       end
     endfunction

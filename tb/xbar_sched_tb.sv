@@ -31,8 +31,8 @@ module xbar_sched_tb;
   real period_ns = 0.851;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n;
+  logic ring_rst_n;
 
   logic [31:0] req_valid = '0;
   logic [159:0] req_dest = '0;
@@ -98,16 +98,13 @@ module xbar_sched_tb;
   logic in_reset = 1'b1;
   longint reset_cycle = 0;
   longint release_cycle = 0;
-  longint ready_cycle = 0;
   logic waiting_ready = 1'b0;
-  logic ready_seen = 1'b0;
-  logic ready_previous = 1'b0;
-  int resets_seen = 0;
 
   // Bench slot timer
   logic aligned = 1'b0;
   longint next_c0 = 0;
   int slot_index = 0;
+  int slots_started = 0;
   slot_record slots [$];
 
   // Strobe driver
@@ -137,7 +134,6 @@ module xbar_sched_tb;
   slot_config cfg_now = RESET_CONFIG;
   slot_config cfg_next = RESET_CONFIG;
   logic cfg_pending = 1'b0;
-  longint cfg_pending_cycle = 0;
   longint cfg_settle_cycle = -1;
   int cfg_window = 0;
 
@@ -152,9 +148,9 @@ module xbar_sched_tb;
   int branch_peak = 1;
 
   // Ledger per VOQ, v = 32*i + o
-  int accepted_low [1024];
-  int accepted_high [1024];
-  int granted [1024];
+  int accepted_low [1024] = '{default: 0};
+  int accepted_high [1024] = '{default: 0};
+  int granted [1024] = '{default: 0};
   longint total_accepted_low = 0;
   longint total_accepted_high = 0;
   longint total_granted = 0;
@@ -170,7 +166,7 @@ module xbar_sched_tb;
   grant_set window_grants = '0;
   int window_slot = -1;
   grant_set previous_window = '0;
-  int output_served [PORTS];
+  int output_served [PORTS] = '{default: 0};
   int windows_live = 0;
 
   // Figures
@@ -187,9 +183,11 @@ module xbar_sched_tb;
   int permutation_changes = 0;
   int permutation_slots = 0;
 
-  // Model counts of recent slots, for readback against the model
-  int unsigned model_counts [8][PORTS][PORTS];
-  int model_counts_slot [8];
+  // Model counts of recent slots, for readback against the model; a ring
+  // read can take 20 slots from its first frame to its answer
+  localparam int COUNT_HISTORY = 64;
+  int unsigned model_counts [COUNT_HISTORY][PORTS][PORTS];
+  int model_counts_slot [COUNT_HISTORY] = '{default: -100};
 
   // Drain-run cases found in the model
   logic inspect_cases = 1'b0;
@@ -235,7 +233,7 @@ module xbar_sched_tb;
     finished = 1'b1;
     total = errors + ring.errors;
     $display("[%s] %0d slots, %0d compared with the model, %0d checks, %0d ring frames, %0d errors",
-             test_name, slot_index, slots_compared, checks, ring.frames_sent, total);
+             test_name, slots_started, slots_compared, checks, ring.frames_sent, total);
     if (!model_checking && model_stop_reason != "") begin
       $display("[%s] trace comparison ended early: %s", test_name, model_stop_reason);
     end
@@ -271,7 +269,7 @@ module xbar_sched_tb;
   // Watchdog
   initial begin
     int limit_us;
-    limit_us = 400;
+    limit_us = 100;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog: run still going after %0d us", limit_us));
@@ -494,8 +492,11 @@ module xbar_sched_tb;
 
   function automatic request_set next_requests();
     request_set requests;
+    // Copy and delete: this Verilator returns a stale word when pop_front
+    // yields a wide packed struct
     if (directed.size() > 0) begin
-      requests = directed.pop_front();
+      requests = directed[0];
+      directed.delete(0);
     end else begin
       requests = random_requests();
     end
@@ -535,6 +536,7 @@ module xbar_sched_tb;
     slot.ambiguous = cfg_pending && !config_equivalent(cfg_now, cfg_next);
     slot.window = cfg_window;
     slot_index++;
+    slots_started++;
 
     // Count accepted and dropped requests under both readings
     for (int i = 0; i < PORTS; i++) begin
@@ -598,7 +600,7 @@ module xbar_sched_tb;
 
   function automatic void record_model_counts(int index);
     int row;
-    row = index % 8;
+    row = index % COUNT_HISTORY;
     model_counts[row] = branches[0].model.counts;
     model_counts_slot[row] = index;
   endfunction
@@ -792,7 +794,7 @@ module xbar_sched_tb;
       end
     end
     while (slots.size() > 0 && slots[0].c0 + GRANT_CYCLE + SLOT_CYCLES <= cycle) begin
-      void'(slots.pop_front());
+      slots.delete(0);
     end
   endfunction
 
@@ -871,10 +873,10 @@ module xbar_sched_tb;
   function automatic void core_reset_seen();
     in_reset = 1'b1;
     reset_cycle = cycle;
-    resets_seen++;
     aligned = 1'b0;
     slots.delete();
     unresolved.delete();
+    model_counts_slot = '{default: -100};
     window_slot = -1;
     clear_ledger();
     drops_low = 0;
@@ -926,7 +928,6 @@ module xbar_sched_tb;
           if (gnt_ready === 1'b1) begin
             waiting_ready = 1'b0;
             ready_rise = 1'b1;
-            ready_cycle = cycle;
             if (cycle - release_cycle < 32 || cycle - release_cycle > 64) begin
               fail($sformatf("gnt_ready rose %0d cycles after reset release", cycle - release_cycle));
             end
@@ -1002,7 +1003,6 @@ module xbar_sched_tb;
       end else begin
         drive_requests('0);
       end
-      ready_previous = gnt_ready;
 
       if (errors > 200) begin
         finish_run();
@@ -1011,7 +1011,7 @@ module xbar_sched_tb;
   end
 
   //--------------------------------------------------------------------
-  // Sequence tasks
+  // Sequence helpers
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -1163,7 +1163,6 @@ module xbar_sched_tb;
     cfg_next = target;
     cfg_settle_cycle = -1;
     cfg_window++;
-    cfg_pending_cycle = cycle;
     cfg_pending = 1'b1;
     ring.write_register(address, value, status);
     if (status == int'(STATUS_DONE) || status == RING_LOST) begin
@@ -1229,7 +1228,7 @@ module xbar_sched_tb;
       model_lowest = 32'hFFFF_FFFF;
       model_highest = 0;
       found = 1'b0;
-      for (int row = 0; row < 8; row++) begin
+      for (int row = 0; row < COUNT_HISTORY; row++) begin
         if (model_counts_slot[row] >= start_slot_index - 3 && model_counts_slot[row] <= slot_index) begin
           found = 1'b1;
           if (model_counts[row][input_port][output_port] < model_lowest) begin
@@ -1381,12 +1380,10 @@ module xbar_sched_tb;
     ring_rst_n = 1'b0;
     wait_ring(2);
     #1ns ring_rst_n = 1'b1;
-
-    // Let the node's reset synchronizer release it: the first frame may start at the third edge
-    wait_ring(2);
   endtask
 
-  // Read one count right after a reset: lost, error and busy answers are retried
+  // Read one count right after a reset; the core's ready reaches the node
+  // through a synchronizer, so only the first frame may be answered error
   task automatic read_count_after_reset(int input_port, int output_port, string label);
     logic [31:0] value;
     int status;
@@ -1401,18 +1398,10 @@ module xbar_sched_tb;
     granted_before = granted[v];
     first_status = -1;
     status = RING_LOST;
-    for (int attempt = 0; attempt < 8; attempt++) begin
+    ring_read(counter_address(input_port, output_port), value, status);
+    first_status = status;
+    if (status == int'(STATUS_ERROR)) begin
       ring_read(counter_address(input_port, output_port), value, status);
-      if (first_status < 0) begin
-        first_status = status;
-      end
-      if (status == int'(STATUS_DONE)) begin
-        break;
-      end
-      if (status != RING_LOST && status != int'(STATUS_ERROR)) begin
-        break;
-      end
-      wait_ring(1);
     end
     lowest = accepted_before - granted[v];
     highest = accepted_high[v] - granted_before;
@@ -1453,6 +1442,7 @@ module xbar_sched_tb;
     note("reading back counts");
     for (int i = 0; i < PORTS; i++) begin
       check_count(i, random.below(PORTS), 1'b1, "drained");
+      check_count(i, random.below(PORTS), 1'b0, "drained");
     end
     check_status("after workload");
   endtask
@@ -1487,7 +1477,7 @@ module xbar_sched_tb;
     bring_up();
     inspect_cases = 1'b1;
 
-    // Single cells and short bursts on an idle switch
+    // Send single cells and short bursts to an idle switch
     for (int n = 0; n < 12; n++) begin
       int i;
       int o;
@@ -1518,7 +1508,7 @@ module xbar_sched_tb;
       check_count(i, o, 1'b1, $sformatf("after %0d cells to %0d>%0d", burst, i, o));
     end
 
-    // A request that lands during an earlier slot's fallback and is the next slot's A' edge
+    // Land a request in an earlier slot's fallback, as the next slot's A' edge
     for (int n = 0; n < 6; n++) begin
       int x;
       int y;
@@ -1546,7 +1536,7 @@ module xbar_sched_tb;
       check_count(w, v, 1'b1, "fallback case");
     end
 
-    // Increments two slots after a fallback grant of the same VOQ
+    // Increment a VOQ two slots after its fallback grant
     react_fallback = 1'b1;
     traffic = TRAFFIC_UNIFORM;
     load_permille = 200;
@@ -1601,7 +1591,7 @@ module xbar_sched_tb;
     int compared_before;
     pairs = '{'{0, 1, 0}, '{3, 17, 9}, '{31, 30, 31}};
 
-    // Two requests to one output in the first slot after each reset
+    // Request one output twice in the first slot after each reset
     for (int c = 0; c < 3; c++) begin
       request_set requests;
       requests = add_request(no_requests(), pairs[c][0], pairs[c][2]);
@@ -1620,7 +1610,7 @@ module xbar_sched_tb;
       check_count(pairs[c][1], pairs[c][2], 1'b1, "first slot");
     end
 
-    // Core reset alone in mid-traffic
+    // Reset the core alone in mid-traffic
     configure(REG_CONTROL, 32'd2, "CONTROL");
     traffic = TRAFFIC_UNIFORM;
     load_permille = 700;
@@ -1640,7 +1630,7 @@ module xbar_sched_tb;
     check_drop_count("after core reset");
     wait_slots(60);
 
-    // Ring reset alone in mid-traffic
+    // Reset the ring alone in mid-traffic
     configure(REG_CONTROL, 32'd2, "CONTROL");
     wait_slots(10);
     compared_before = slots_compared;
@@ -1670,7 +1660,12 @@ module xbar_sched_tb;
     longint slot0_c0;
     int disabled_output;
     phases_seen = '0;
-    controls = '{1, 3, 0, 2, 1, 3, 2, 3};
+    // Change the iteration count down and up; with one iteration built only 0 differs
+    if (FALLBACK_ITERATIONS > 1) begin
+      controls = '{1, 3, 0, 2, 1, 3, 0, 3};
+    end else begin
+      controls = '{0, 3, 0, 1, 0, 2, 0, 3};
+    end
     disabled_output = 0;
     bring_up();
     traffic = TRAFFIC_UNIFORM;
@@ -1685,6 +1680,8 @@ module xbar_sched_tb;
       int header_phase;
       longint header_cycle;
       int status;
+      slot_config previous;
+      previous = cfg_now;
       case (k % 4)
         0, 1: begin
           address = REG_CONTROL;
@@ -1732,7 +1729,9 @@ module xbar_sched_tb;
 
       // Let the trace comparison settle which slot took the new value
       wait_slots(10);
-      if (model_checking) begin
+      if (address == REG_CONTROL && iterations_run(cfg_now) == iterations_run(previous)) begin
+        note($sformatf("%s: header at phase %0d, same iteration count in both", label, header_phase));
+      end else if (model_checking) begin
         string firsts;
         firsts = "";
         foreach (branches[b]) begin
@@ -1783,7 +1782,7 @@ module xbar_sched_tb;
       logic [31:0] read_value;
       offset_ns = 4 * k;
 
-      // During a write
+      // Reset during a write
       control = (cfg_now.control == 3'd3) ? 32'd7 : 32'd3;
       write_status = -1;
       fork
@@ -1806,7 +1805,7 @@ module xbar_sched_tb;
         cfg_now.control = value[2:0];
       end
 
-      // During a readback
+      // Reset during a readback
       read_status = -1;
       fork
         ring.read_register(counter_address(k % 16, 0), read_value, read_status);
@@ -1951,13 +1950,17 @@ module xbar_sched_tb;
         fail($sformatf("read of unknown address 0x%04h answered %0d", address, status));
       end
     end
-    // A write to an unknown address is taken and changes nothing
+    // Write an unknown address, which is answered done and changes nothing
     ring.write_register(16'h0006, 32'd1, status);
     checks++;
     if (status != int'(STATUS_DONE)) begin
       fail($sformatf("write of unknown address answered %0d", status));
     end
     ring.write_register(REG_ID, 32'd0, status);
+    checks++;
+    if (status != int'(STATUS_DONE)) begin
+      fail($sformatf("write of read-only ID answered %0d", status));
+    end
     expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
     configure(REG_CONTROL, 32'hFFFF_FFFF, "CONTROL");
     expect_register(REG_CONTROL, 32'd7, '1, "CONTROL unlisted bits");
@@ -2012,6 +2015,15 @@ module xbar_sched_tb;
     checks++;
     if (lost || answer_header[23:20] != STATUS_PENDING) begin
       fail($sformatf("dropped read data was still served: 0x%08h", answer_header));
+    end
+    expect_register(REG_CONTROL, 32'd3, '1, "CONTROL");
+    ring.transact(frame_header(OP_READ, REG_CONTROL), 32'd0, answer_header, answer_data, lost);
+    wait_ring(12);
+    configure(REG_CONTROL, 32'd3, "CONTROL write to the held address");
+    ring.transact(frame_header(OP_READ, REG_CONTROL), 32'd0, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header[23:20] != STATUS_PENDING) begin
+      fail($sformatf("read data held across a write to its address: 0x%08h", answer_header));
     end
     expect_register(REG_CONTROL, 32'd3, '1, "CONTROL");
 
@@ -2103,7 +2115,14 @@ module xbar_sched_tb;
     ring.trace = $test$plusargs("ring_trace");
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     restart_model();
-    note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+    note($sformatf("seed %0d, clk period %0.3f ns, model built with %0d fallback iterations", seed, period_ns,
+                   FALLBACK_ITERATIONS));
+
+    // Assert both resets with an edge from unknown, so that a four-state
+    // simulator runs the asynchronous reset paths
+    #0.1ns;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     case (test_name)
       "workload": run_workload();
       "hotspot": run_hotspot();
