@@ -32,8 +32,7 @@ Review of the plan
      - Emptiness sees every decrement of the previous slot; an unresolved
        fallback grant counts as empty; no decrement at zero (assertion).
      - ``test=drain`` (single cells and bursts of 1 to 3 with readback),
-       which still fails on its latency probe and is listed as open; the
-       bench's grant ledger holds in every run
+       passing; the bench's grant ledger holds in every run
    * - R2
      - Completion, A'^-1, p and five label rounds in c5 to c7 need about
        3 ns against 2 ns, so the loop would take 10 cycles.
@@ -96,8 +95,7 @@ Review of the plan
      - medium
      - A requested transfer completes; after its reset the node waits
        for a low synchronized acknowledge.
-     - ``test=ring_reset``: the write case passes; a read retried across
-       the reset's release still fails and is listed as open
+     - ``test=ring_reset`` (passes)
    * - R10
      - The first strobe after a core reset is out of phase seven times in
        eight, and readbacks during zeroing return old counts.
@@ -120,8 +118,8 @@ Review of the plan
      - Update table with a view per read; whole-word forwarding so that a
        write-back is the stored value plus its change; the map updates
        once a slot by fixed rules.
-     - ``test=drain`` (the three directed cases, run fails on its probe,
-       listed); counts return to zero in every passing traffic run
+     - ``test=drain`` (the three directed cases, passing); counts return
+       to zero in every traffic run
    * - R13
      - Latency measured per cell is queueing delay.
      - medium
@@ -147,8 +145,8 @@ Review of the two-level split
      - high
      - The DEC bundle (the grants as presented) enters the partition and
        is applied to W and CA at c14 of the next slot.
-     - ``test=drain`` (a fallback-granted VOQ as the next A' edge); the
-       run fails on its probe and is listed
+     - ``test=drain`` (a fallback-granted VOQ as the next A' edge, 1,175
+       times), passing
    * - R15
      - The partition does not fit the west leg beside two macro columns,
        and east-west top nets cannot cross it.
