@@ -388,13 +388,14 @@ module merge_engine (
 
   // Check that S stays a permutation with S^-1 its inverse, and that no count drops below zero
   // CA is checked only while its slot is in flight, because a slot that was abandoned or never
-  // started leaves it stale, and its decrements are then held at zero instead.
+  // started leaves it stale, and its decrements are then held at zero instead. The checks wait
+  // for the registered reset to be known, since it is unknown at the first edge in four-state runs.
   for (genvar i = 0; i < 32; i++) begin : g_check
-    a_inverse : assert property (@(posedge clk) disable iff (!reset_n)
+    a_inverse : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       matched_input[matched_output[i]] == 5'(i));
-    a_weight_floor : assert property (@(posedge clk) disable iff (!reset_n)
+    a_weight_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       decrement_kept[i] |-> weight[i] != '0);
-    a_candidate_floor : assert property (@(posedge clk) disable iff (!reset_n)
+    a_candidate_floor : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       (decrement_arrival[i] & candidate_current) |-> candidate_weight[i] != '0);
   end
 
