@@ -4,9 +4,19 @@
 set_opt_config -keep_reset_gates 1
 
 # Buffer nets of ports under case analysis too, so scan_en gets a tree
-set repair_design_options {-case_ports}
+set repair_design_options {-case_ports -slew_margin 10}
+
+# Bound the tree's skew for the port registers' 30 ps window, and its slew at the registers
+set clock_tree_options {-max_skew 20 -max_sink_slew 55}
 
 # List the worst late path of each failing register, with its logic, buffer and wire delay
 proc report_failing {file} {
     report_failing_paths -format tsv -max_count 200 -file $file
+}
+
+# Repair setup, hold and limits on extracted wires, routing each round again
+proc repair_on_routes {hold_margin} {
+    global platform
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+        -design_args {-case_ports -slew_margin 10}
 }
