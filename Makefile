@@ -7,7 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth place floorplan views groute cells check-floorplan early versions \
 	synth-merge_engine floorplan-merge_engine place-merge_engine views-merge_engine \
-	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched pictures
+	groute-merge_engine groute-xbar_sched synth-xbar_sched floorplan-xbar_sched place-xbar_sched pictures \
+	cts-merge_engine route-merge_engine cts-xbar_sched route-xbar_sched cts route
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,7 +28,10 @@ ME_SYNTH := $(ME)/synth-$(call key,,$(PARTITION_RTL) constraints/merge_engine_fu
 ME_FLOOR := $(ME)/floorplan-$(call key,$(ME_SYNTH),$(LAYOUT_COMMON) flow/merge_engine_floorplan.tcl)
 ME_PLACE := $(ME)/place-$(call key,$(ME_FLOOR),flow/place.tcl flow/scan_stitch.tcl constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc)
 ME_ROUTE := $(ME)/groute-$(call key,$(ME_PLACE),flow/global_route.tcl)
-ME_VIEWS := $(ME)/views-$(call key,$(ME_PLACE),flow/merge_engine_views.tcl constraints/merge_engine_view.sdc)
+ME_CTS := $(ME)/cts-$(call key,$(ME_PLACE),flow/cts.tcl constraints/merge_engine_func.sdc)
+ME_FINAL := $(ME)/route-$(call key,$(ME_CTS),flow/route.tcl flow/gds.sh)
+ME_VIEWS := $(ME)/views-$(call key,$(ME_FINAL),flow/merge_engine_views.tcl constraints/merge_engine_view.sdc)
+ME_LAYOUT = SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5 CORNERS="SS FF" HOLD_MARGIN=10
 
 $(ME_SYNTH)/synth.v:
 	mkdir -p $(@D)
@@ -41,8 +45,17 @@ $(ME_PLACE)/placed.odb: $(ME_FLOOR)/floorplan.odb
 	mkdir -p $(@D)
 	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5 SCAN_CHAINS="clk 0 3")
 
+$(ME_CTS)/cts.odb: $(ME_PLACE)/placed.odb
+	mkdir -p $(@D)
+	$(call layout,flow/cts.tcl,$(@D)/cts.log,IN=$(<D) OUT=$(@D) $(ME_LAYOUT))
+
+$(ME_FINAL)/final.gds: $(ME_CTS)/cts.odb
+	mkdir -p $(@D)
+	$(call layout,flow/route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) $(ME_LAYOUT))
+	flow/gds.sh merge_engine $(@D) "" "" > $(@D)/gds.log 2>&1
+
 # One session a corner, so each view has its own corner's clock-to-output
-$(ME_VIEWS)/merge_engine.lef: $(ME_PLACE)/placed.odb
+$(ME_VIEWS)/merge_engine.lef: $(ME_FINAL)/final.gds
 	mkdir -p $(@D)
 	$(call layout,flow/merge_engine_views.tcl,$(@D)/views_tt.log,IN=$(<D) OUT=$(@D) CORNER=TT)
 	$(call layout,flow/merge_engine_views.tcl,$(@D)/views_ff.log,IN=$(<D) OUT=$(@D) CORNER=FF)
@@ -60,7 +73,10 @@ place-merge_engine: floorplan-merge_engine $(ME_PLACE)/placed.odb
 	ln -sfn $(notdir $(ME_PLACE))/placed.def $(ME)/placed.def
 	ln -sfn $(notdir $(ME_PLACE))/placed.odb $(ME)/placed.odb
 groute-merge_engine: place-merge_engine $(ME_ROUTE)/routed_global.odb
-views-merge_engine: place-merge_engine $(ME_VIEWS)/merge_engine.lef
+cts-merge_engine: place-merge_engine $(ME_CTS)/cts.odb
+route-merge_engine: cts-merge_engine $(ME_FINAL)/final.gds
+	for file in final.def final.odb final.gds final.v; do ln -sfn $(notdir $(ME_FINAL))/$$file $(ME)/$$file; done
+views-merge_engine: route-merge_engine $(ME_VIEWS)/merge_engine.lef
 	ln -sfn $(notdir $(ME_VIEWS))/merge_engine.lef $(ME)/merge_engine.lef
 	for corner in ss tt ff; do ln -sfn $(notdir $(ME_VIEWS))/merge_engine_$$corner.lib $(ME)/merge_engine_$$corner.lib; done
 
@@ -72,7 +88,10 @@ TOP_SYNTH := $(TOP)/synth-$(call key,$(TOP_PARAMETERS),$(RTL) constraints/xbar_s
 TOP_FLOOR := $(TOP)/floorplan-$(call key,$(TOP_SYNTH) $(ME_VIEWS),$(LAYOUT_COMMON) flow/xbar_sched_floorplan.tcl)
 TOP_PLACE := $(TOP)/place-$(call key,$(TOP_FLOOR),flow/place.tcl flow/scan_stitch.tcl constraints/xbar_sched_func.sdc)
 TOP_ROUTE := $(TOP)/groute-$(call key,$(TOP_PLACE),flow/global_route.tcl)
+TOP_CTS := $(TOP)/cts-$(call key,$(TOP_PLACE),flow/cts.tcl constraints/xbar_sched_func.sdc)
+TOP_FINAL := $(TOP)/route-$(call key,$(TOP_CTS) $(ME_FINAL),flow/route.tcl flow/gds.sh)
 TOP_BLOCKS = BLOCK_VIEWS="$(MACRO_LEF) $(MACRO_LIB) $(ME_VIEWS)/merge_engine.lef $(ME_VIEWS)/merge_engine_ss.lib"
+TOP_LAYOUT = SDC=constraints/xbar_sched_func.sdc TOP_SIGNAL_LAYER=M7 CORNERS="SS FF" HOLD_MARGIN=10 $(TOP_BLOCKS)
 
 $(TOP_SYNTH)/synth.v:
 	mkdir -p $(@D)
@@ -90,6 +109,15 @@ $(TOP_ROUTE)/routed_global.odb: $(TOP_PLACE)/placed.odb
 	mkdir -p $(@D)
 	$(call layout,flow/global_route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) SDC=constraints/xbar_sched_func.sdc TOP_SIGNAL_LAYER=M7 $(TOP_BLOCKS))
 
+$(TOP_CTS)/cts.odb: $(TOP_PLACE)/placed.odb
+	mkdir -p $(@D)
+	$(call layout,flow/cts.tcl,$(@D)/cts.log,IN=$(<D) OUT=$(@D) $(TOP_LAYOUT))
+
+$(TOP_FINAL)/final.gds: $(TOP_CTS)/cts.odb $(ME_FINAL)/final.gds
+	mkdir -p $(@D)
+	$(call layout,flow/route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) $(TOP_LAYOUT))
+	flow/gds.sh xbar_sched $(@D) "$(MACRO_LEF) $(ME_VIEWS)/merge_engine.lef" "$(ME_FINAL)/final.gds" > $(@D)/gds.log 2>&1
+
 synth-xbar_sched: $(TOP_SYNTH)/synth.v
 	ln -sfn $(notdir $(TOP_SYNTH))/synth.v $(TOP)/synth.v
 floorplan-xbar_sched: synth-xbar_sched views-merge_engine $(TOP_FLOOR)/floorplan.odb
@@ -99,6 +127,9 @@ place-xbar_sched: floorplan-xbar_sched $(TOP_PLACE)/placed.odb
 	ln -sfn $(notdir $(TOP_PLACE))/placed.odb $(TOP)/placed.odb
 
 groute-xbar_sched: place-xbar_sched $(TOP_ROUTE)/routed_global.odb
+cts-xbar_sched: place-xbar_sched $(TOP_CTS)/cts.odb
+route-xbar_sched: cts-xbar_sched route-merge_engine $(TOP_FINAL)/final.gds
+	for file in final.def final.odb final.gds final.v; do ln -sfn $(notdir $(TOP_FINAL))/$$file $(TOP)/$$file; done
 
 # Groups
 synth: synth-merge_engine synth-xbar_sched
@@ -106,6 +137,8 @@ floorplan: floorplan-merge_engine floorplan-xbar_sched
 place: place-merge_engine place-xbar_sched
 views: views-merge_engine
 groute: groute-merge_engine groute-xbar_sched
+cts: cts-merge_engine cts-xbar_sched
+route: route-merge_engine route-xbar_sched
 
 # Cells by unit and level at synthesis
 cells: synth

@@ -13,7 +13,7 @@ set partition_margin 1.08
 
 # Top: core margin, the strip west of the partition and the channels east and north of it
 set top_margin 2.16
-set west_strip 30.0
+set west_strip 45.0
 set channel 8.0
 
 # Least height of the elbow band under the partition

@@ -1,7 +1,7 @@
 # Merge engine abstract and timing views
 
 source flow/asap7.tcl
-read_db $::env(IN)/placed.odb
+read_db $::env(IN)/final.odb
 set block [ord::get_db_block]
 
 # Write the abstract once, with the slow corner, and M1 to M5 closed over the whole block
@@ -40,10 +40,11 @@ if {$corner eq "SS"} {
     close $file
 }
 
-# Time the placed block at this corner alone and without port drivers, which the top's own cells
+# Time the routed block at this corner alone and without port drivers, which the top's own cells
 # replace; with several corners loaded every view would get the slow clock-to-output
+set ::clock_tree_built 1
 read_sdc constraints/merge_engine_view.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set view merge_engine_[string tolower $corner]
 write_timing_model -library_name $view $::env(OUT)/$view.lib

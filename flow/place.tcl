@@ -19,6 +19,9 @@ global_placement -timing_driven -routability_driven -density 0.65
 # Stitch the chains on the first placement
 source flow/scan_stitch.tcl
 
+# Put a buffer on every port, so the block's edge has one driver and one load to time
+buffer_ports -inputs -outputs
+
 # Buffer long and heavy nets, scan enable too, then legalize
 estimate_parasitics -placement
 repair_design {*}$repair_design_options

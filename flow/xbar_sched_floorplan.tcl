@@ -125,6 +125,12 @@ if {$partition_x + $partition_width > $notch_x - $channel + 0.1 || $partition_y 
 }
 place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] -orientation R0
 $partition setPlacementStatus FIRM
+
+# Keep logic off a strip along the partition's west and south edges, where its pins are
+# The wires into about 1,700 pins there overflowed detailed routing when cells stood up to the edge.
+set halo 3.0
+create_blockage -soft -region [list [expr {$partition_x - $halo}] [expr {$partition_y - $halo}] $partition_x [expr {$partition_y + $partition_height}]]
+create_blockage -soft -region [list $partition_x [expr {$partition_y - $halo}] [expr {$partition_x + $partition_width}] $partition_y]
 puts [format "floorplan: partition at (%.3f, %.3f), elbow band %.1f um, west strip %.1f um" \
     $partition_x $partition_y [expr {$partition_y - $margin}] [expr {$partition_x - $margin}]]
 
