@@ -1,6 +1,8 @@
 # Crossbar scheduler build
 
 include tools/tools.mk
+include tools/equiv.mk
+include tests/checks.mk
 
 # The installed flow's platform files
 export FLOW_HOME ?= /opt/orfs/flow
@@ -159,6 +161,18 @@ pictures: place views-merge_engine
 	python3 flow/layout_picture.py --def $(TOP)/placed.def --lef $(CELL_LEFS) $(BLOCK_LEF_FILES) --png runs/xbar_sched_placed.png
 	python3 flow/layout_picture.py --def $(ME)/placed.def --lef $(CELL_LEFS) --png runs/merge_engine_placed.png --width 400
 
+# Routed layout: legality, supplies, wires, router violations, constraints and slack
+# $(call check_route,level,stage folder,sdc,variables)
+check_route = @echo "route check: $(1), log in $(2)/check_route.log"; \
+	LEVEL=$(1) DEF=$(2)/final.def STAGE=$(2) SDC=$(3) CORNERS="SS FF" $(4) openroad -no_splash -exit flow/check_route.tcl \
+	  > $(2)/check_route.log 2>&1; \
+	status=$$?; grep -E "^check:|^Error" $(2)/check_route.log; \
+	if grep -E "WARNING STA-[0-9]+\] .*not found" $(2)/check_route.log | grep -v "timing group"; then echo "route check: FAIL  a constraint matches nothing"; exit 1; fi; \
+	exit $$status
+check-route: route
+	$(call check_route,merge_engine,$(ME_FINAL),constraints/merge_engine_func.sdc)
+	$(call check_route,xbar_sched,$(TOP_FINAL),constraints/xbar_sched_func.sdc,$(TOP_BLOCKS))
+
 # Constraints and taps before routing
 early: place
 	signoff run signoff/merge_engine.toml --early $(ME)/placed.def
@@ -166,8 +180,8 @@ early: place
 
 versions: tool-versions
 
-# Function checks of each level: lock, design description and bench; mutants join once every bench run passes
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of each level: lock, design description, bench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS ?= 5
 function-xbar_sched:
 	signoff run signoff/xbar_sched.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-xbar_sched
@@ -182,15 +196,17 @@ partition-test:
 	tests/run_merge_engine_test.sh verilator base
 	SIM_RUN="$(SIM_RUN)" tests/run_merge_engine_test.sh simulator base
 
-# The flow at full size as far as it goes, the floorplan check and early sign-off
+# The flow at full size through detailed routing, with the floorplan, early sign-off, routed
+# layout, equivalence, scan and target checks on its results
 flow-checks:
-	$(MAKE) THREADS=4 groute check-floorplan early
+	$(MAKE) THREADS=8 route
+	$(MAKE) -k THREADS=8 check-floorplan early check-route equiv scan-shift check-targets
 
 # Continuous integration: three streams side by side, within 15 cores
 ci:
-	$(MAKE) -k -j 3 function-xbar_sched function-merge_engine own-checks
+	$(MAKE) -k -j 3 SIGNOFF_JOBS=3 function-xbar_sched function-merge_engine own-checks
 
 own-checks: flow-checks
-	$(MAKE) model-check partition-test
+	$(MAKE) model-check partition-test x-check
 
-.PHONY: function-xbar_sched function-merge_engine model-check partition-test flow-checks ci own-checks
+.PHONY: function-xbar_sched function-merge_engine model-check partition-test flow-checks ci own-checks check-route
