@@ -68,7 +68,8 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=strobe",
-      "+test=ports"
+      "+test=ports",
+      "+test=weights"
     ]
   },
   "spec": "doc/plan.rst",

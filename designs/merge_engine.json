@@ -49,7 +49,17 @@
     "seconds": 40,
     "instance": "dut.u_merge",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hotspot",
+      "+test=drain",
+      "+test=perm_change",
+      "+test=reset_first",
+      "+test=ring_phase",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=strobe",
+      "+test=ports",
+      "+test=weights"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,6 +97,8 @@ package sched_model_pkg;
     // Permutation register and fallback pointers
     port_t permutation[PORTS];
     port_t permutation_inverse[PORTS];
+    port_t permutation_before[PORTS];
+    port_t permutation_inverse_before[PORTS];
     port_t grant_pointer[PORTS];
     port_t accept_pointer[PORTS];
     int slots_started;
@@ -163,6 +165,8 @@ package sched_model_pkg;
         map_rows[i] = '0;
         permutation[i] = port_t'(i);
         permutation_inverse[i] = port_t'(i);
+        permutation_before[i] = port_t'(i);
+        permutation_inverse_before[i] = port_t'(i);
         grant_pointer[i] = '0;
         accept_pointer[i] = '0;
         accepted_dest[i] = '0;
@@ -233,6 +237,38 @@ package sched_model_pkg;
       decided_enable_out = en_out;
       decided_iterations = iterations_run < 0 ? 0 :
                            (iterations_run > built_iterations ? built_iterations : iterations_run);
+      slots_started++;
+    endfunction
+
+    // Start slot t when a strobe in its c1 abandons it, with t-1 and t-2
+    // Only the increments of t and their map bits land. The grants of t-2 are not presented,
+    // so they make no decrement, and the decision of t-1 is cancelled. When t-1 was started
+    // normally, the permutation goes back to the one from before its merge.
+    function void start_abandoned_slot(bit [31:0] req_valid, bit [4:0] req_dest[32], bit [31:0] req_parity_ok,
+                                       bit [31:0] en_in, bit [31:0] en_out);
+      tie = slots_started % PORTS;
+      accept_requests(req_valid, req_dest, req_parity_ok, en_in, en_out);
+      apply_increments();
+      if (decided_valid) begin
+        permutation = permutation_before;
+        permutation_inverse = permutation_inverse_before;
+      end
+
+      // Map rule 1 still takes the decrements that the previous call applied
+      landed_grant = decrement_grant;
+      landed_port = decrement_port;
+      landed_nonzero = decrement_nonzero;
+      decrement_grant = '0;
+      decrement_nonzero = '0;
+      dec_nonzero = '0;
+      issued_valid = 0;
+      issued_grant = '0;
+      update_map();
+      issue_flags = '0;
+      fallback_valid = '0;
+      arrival_valid = '0;
+      take_arrival = '0;
+      decided_valid = 0;
       slots_started++;
     endfunction
 
@@ -447,6 +483,8 @@ package sched_model_pkg;
     // Merge S(t-1) with A'(t) in the merge view
     protected function void merge(bit [31:0] en_in, bit [31:0] en_out);
       port_t next[PORTS];
+      permutation_before = permutation;
+      permutation_inverse_before = permutation_inverse;
       for (int i = 0; i < PORTS; i++) begin
         int unsigned ws;
         int unsigned wa;
@@ -586,6 +624,8 @@ package sched_model_pkg;
       map_rows = other.map_rows;
       permutation = other.permutation;
       permutation_inverse = other.permutation_inverse;
+      permutation_before = other.permutation_before;
+      permutation_inverse_before = other.permutation_inverse_before;
       grant_pointer = other.grant_pointer;
       accept_pointer = other.accept_pointer;
       slots_started = other.slots_started;

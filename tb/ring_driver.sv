@@ -23,6 +23,12 @@ interface ring_driver (
   logic trace = 1'b0;
   int edges_since_release = 0;
 
+  // The last frame's words on the way in, and its answered header, kept also when a ring
+  // reset lost the rest of the frame
+  int frame_words_driven = 0;
+  logic answered = 1'b0;
+  logic [31:0] answered_header = 32'd0;
+
   task automatic fail(string text);
     errors++;
     if (errors <= 20) begin
@@ -79,6 +85,7 @@ interface ring_driver (
     if (send_queue.size() > 0 && ring_rst_n && edges_since_release >= 2) begin
       in_valid <= 1'b1;
       in_data <= send_queue.pop_front();
+      frame_words_driven++;
     end else begin
       in_valid <= 1'b0;
       in_data <= 32'd0;
@@ -93,6 +100,8 @@ interface ring_driver (
     int found;
     start = ring_cycle;
     reset_seen = 1'b0;
+    frame_words_driven = 0;
+    answered = 1'b0;
     send_queue.push_back(header);
     send_queue.push_back(data);
     frames_sent++;
@@ -106,6 +115,8 @@ interface ring_driver (
         if (received_cycle[0] >= start + 2) begin
           if (found == 0) begin
             answer_header = received_word[0];
+            answered = 1'b1;
+            answered_header = received_word[0];
           end else begin
             answer_data = received_word[0];
           end

@@ -171,6 +171,21 @@ package sched_tb_pkg;
           grants.port[5*i +: 5] = gnt_valid[i] ? gnt_port[i] : 5'd0;
         end
         expected.push_back(grants);
+      end else if (model.started() > 1) begin
+        expected.push_back('0);
+      end
+    endfunction
+
+    // Step a slot that a strobe in its c1 abandons; the slot before it presents no grants
+    function void step_abandoned(request_set requests, slot_config cfg);
+      bit [4:0] req_dest [32];
+      for (int i = 0; i < PORTS; i++) begin
+        req_dest[i] = requests.dest[5*i +: 5];
+      end
+      model.start_abandoned_slot(requests.valid, req_dest, requests.parity_ok, cfg.input_enable,
+                                 cfg.output_enable);
+      if (model.started() > 1) begin
+        expected.push_back('0);
       end
     endfunction
 
@@ -189,6 +204,7 @@ package sched_tb_pkg;
         end
       end
       return a.counts == b.counts && a.map_rows == b.map_rows && a.permutation == b.permutation &&
+             a.permutation_before == b.permutation_before &&
              a.grant_pointer == b.grant_pointer && a.accept_pointer == b.accept_pointer &&
              a.slots_started == b.slots_started && a.decided_valid == b.decided_valid &&
              a.decided_permutation == b.decided_permutation && a.decided_enable_in == b.decided_enable_in &&

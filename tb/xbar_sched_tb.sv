@@ -14,6 +14,7 @@ module xbar_sched_tb;
     longint c0;
     int index;
     logic abandoned;
+    logic planned_abandon;
     request_set requests;
     slot_config cfg_old;
     slot_config cfg_new;
@@ -129,6 +130,12 @@ module xbar_sched_tb;
   int noise_permille = 0;
   request_set directed [$];
   request_set first_ready_requests = '0;
+  request_set repeated = '0;
+  int repeat_slots = 0;
+
+  // Abandon train: a strobe in c1 of every slot started while it is set
+  logic abandon_train = 1'b0;
+  longint planned_strobe = -1;
 
   // Configuration as the slots see it
   slot_config cfg_now = RESET_CONFIG;
@@ -269,7 +276,11 @@ module xbar_sched_tb;
   // Watchdog
   initial begin
     int limit_us;
+    string name;
     limit_us = 100;
+    if ($value$plusargs("test=%s", name) && name == "weights") begin
+      limit_us = 300;
+    end
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog: run still going after %0d us", limit_us));
@@ -442,6 +453,14 @@ module xbar_sched_tb;
     end
   endfunction
 
+  function automatic void step_branch(model_branch branch, slot_record slot, slot_config cfg);
+    if (slot.planned_abandon) begin
+      branch.step_abandoned(slot.requests, cfg);
+    end else begin
+      branch.step(slot.requests, cfg);
+    end
+  endfunction
+
   function automatic void step_branches(slot_record slot);
     model_branch stepped [$];
     if (!model_checking) begin
@@ -454,12 +473,12 @@ module xbar_sched_tb;
         switched_copy.switched = 1'b1;
         switched_copy.switch_slot = slot.index;
         switched_copy.switch_at[slot.window] = slot.index;
-        switched_copy.step(slot.requests, slot.cfg_new);
-        branches[b].step(slot.requests, slot.cfg_old);
+        step_branch(switched_copy, slot, slot.cfg_new);
+        step_branch(branches[b], slot, slot.cfg_old);
         stepped.push_back(branches[b]);
         stepped.push_back(switched_copy);
       end else begin
-        branches[b].step(slot.requests, slot.cfg_new);
+        step_branch(branches[b], slot, slot.cfg_new);
         stepped.push_back(branches[b]);
       end
     end
@@ -497,6 +516,9 @@ module xbar_sched_tb;
     if (directed.size() > 0) begin
       requests = directed[0];
       directed.delete(0);
+    end else if (repeat_slots > 0) begin
+      requests = repeated;
+      repeat_slots--;
     end else begin
       requests = random_requests();
     end
@@ -530,6 +552,11 @@ module xbar_sched_tb;
     slot.c0 = cycle;
     slot.index = slot_index;
     slot.abandoned = 1'b0;
+    slot.planned_abandon = abandon_train;
+    if (abandon_train) begin
+      planned_strobe = cycle + 1;
+      extra_strobes.push_back(planned_strobe);
+    end
     slot.requests = requests;
     slot.cfg_old = cfg_now;
     slot.cfg_new = cfg_pending ? cfg_next : cfg_now;
@@ -650,7 +677,11 @@ module xbar_sched_tb;
     end
     next_c0 = cycle + SLOT_CYCLES;
     strobe_next = cycle + SLOT_CYCLES;
-    stop_model("the model has no abandoned slots");
+
+    // The model follows only a train's own strobes, each in c1 of a slot it stepped as abandoned
+    if (cycle != planned_strobe) begin
+      stop_model("the model has no abandoned slots");
+    end
   endfunction
 
   //--------------------------------------------------------------------
@@ -1363,6 +1394,43 @@ module xbar_sched_tb;
     wait_slots(1);
   endtask
 
+  // Send one request set in each of the next slots, ahead of random traffic
+  task automatic repeat_requests(request_set requests, int count);
+    repeated = requests;
+    repeat_slots = count;
+  endtask
+
+  task automatic wait_repeated(int left);
+    while (repeat_slots > left) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait until the next slot to start has an index of the given remainder
+  task automatic wait_slot_index(int remainder, int modulus);
+    while (slot_index % modulus != remainder) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Abandon every slot from the next one on by a strobe in its c1, so that its requests are
+  // counted and nothing is granted or decided, starting from drained queues and S the identity
+  task automatic start_train(string label);
+    traffic = TRAFFIC_IDLE;
+    wait_drained(400, label);
+    wait_slots(3);
+    abandon_train = 1'b1;
+  endtask
+
+  // Queue count cells on each VOQ of one request set through a train, and let slots run
+  // again once they are counted
+  task automatic queue_by_train(request_set requests, int count, string label);
+    start_train(label);
+    repeat_requests(requests, count);
+    wait_repeated(0);
+    abandon_train = 1'b0;
+  endtask
+
   task automatic core_reset_pulse(int hold_cycles);
     @(posedge clk);
     #0.3ns rst_n = 1'b0;
@@ -1562,6 +1630,8 @@ module xbar_sched_tb;
 
   task automatic run_perm_change();
     int slots_run;
+    int leaders [3];
+    leaders = '{0, 14, 28};
     slots_run = 600;
     void'($value$plusargs("slots=%d", slots_run));
     bring_up();
@@ -1581,6 +1651,34 @@ module xbar_sched_tb;
     end
     for (int k = 0; k < 16; k++) begin
       check_count(random.below(PORTS), random.below(PORTS), 1'b1, "drained");
+    end
+
+    // Two-input cycle at the top of the labels: inputs 30 and 31 request output 30 at tie
+    // pointer 31, and input 30's own cell gives e(30) = 1 and e(31) = -1, so only the pair
+    // summed as one cycle takes A'
+    note("inputs 30 and 31 on output 30 at tie pointer 31");
+    wait_slots(2);
+    wait_slot_index(31, PORTS);
+    directed.push_back(add_request(add_request(no_requests(), 30, 30), 31, 30));
+    wait_directed();
+    wait_drained(20, "two-input cycle");
+
+    // Three-input cycles (l, l+1, l+2) with W(l) from a train: e(l) = W(l) - 1 and -1 on the
+    // others, so W(l) = 4 gives F = 0 and keeps S, and W(l) = 3 gives F = -1 and takes A'
+    foreach (leaders[k]) begin
+      int l;
+      l = leaders[k];
+      for (int weight = 4; weight >= 3; weight--) begin
+        request_set cycle_requests;
+        note($sformatf("three-input cycle led by %0d with W(%0d) = %0d", l, l, weight));
+        queue_by_train(add_request(no_requests(), l, l), weight, "three-input cycle");
+        cycle_requests = add_request(no_requests(), l, l + 1);
+        cycle_requests = add_request(cycle_requests, l + 1, l + 2);
+        cycle_requests = add_request(cycle_requests, l + 2, l);
+        directed.push_back(cycle_requests);
+        wait_directed();
+        wait_drained(30, "three-input cycle");
+      end
     end
   endtask
 
@@ -1609,6 +1707,60 @@ module xbar_sched_tb;
       check_count(pairs[c][0], pairs[c][2], 1'b1, "first slot");
       check_count(pairs[c][1], pairs[c][2], 1'b1, "first slot");
     end
+
+    // Reset with S a shift, then send neighbours to one output in slot 0: inputs 2k and 2k+1
+    // to output 2k+1, then inputs 2k+1 and 2k+2 to output 2k+2
+    // An S entry that kept its shift edge through the reset would share an output with its
+    // neighbour's identity edge, and its cycle would keep both.
+    for (int c = 0; c < 2; c++) begin
+      request_set shift;
+      request_set neighbours;
+      logic shifted;
+      shift = no_requests();
+      neighbours = no_requests();
+      for (int i = 0; i < PORTS; i++) begin
+        shift = add_request(shift, i, (i + 1) % PORTS);
+        neighbours = add_request(neighbours, i, (c == 0) ? (i | 1) : ((i % 2 == 1) ? (i + 1) % PORTS : i));
+      end
+      repeat_requests(shift, 1000);
+      wait_slots(6);
+      shifted = model_checking && branches.size() == 1;
+      for (int i = 0; i < PORTS && shifted; i++) begin
+        shifted = branches[0].model.permutation[i] == 5'((i + 1) % PORTS);
+      end
+      checks++;
+      if (!shifted) begin
+        fail("S is not the shift before the reset");
+      end
+      note($sformatf("reset with S the shift, then neighbours on %s outputs in slot 0", (c == 0) ? "odd" : "even"));
+      first_ready_requests = neighbours;
+      strobe_on_ready = 1'b1;
+      @(posedge clk);
+      #0.3ns rst_n = 1'b0;
+      repeat_slots = 0;
+      wait_cycles(10);
+      #0.3ns rst_n = 1'b1;
+      wait_ready(100);
+      wait_slots(2);
+      wait_drained(20, "neighbours in slot 0");
+    end
+
+    // Keep S in the first decision after a reset: two abandoned slots queue (16, 16), then
+    // input 15's request for output 16 makes a cycle with W_S = W_A + 1, so S^-1 must hold too
+    note("reset, (16, 16) twice in abandoned slots, then 15>16 at F = 0");
+    @(posedge clk);
+    #0.3ns rst_n = 1'b0;
+    abandon_train = 1'b1;
+    repeat_requests(add_request(no_requests(), 16, 16), 2);
+    wait_cycles(10);
+    #0.3ns rst_n = 1'b1;
+    wait_ready(100);
+    wait_repeated(0);
+    abandon_train = 1'b0;
+    directed.push_back(add_request(no_requests(), 15, 16));
+    wait_directed();
+    wait_drained(20, "kept after reset");
+    check_count(16, 16, 1'b1, "kept after reset");
 
     // Reset the core alone in mid-traffic
     configure(REG_CONTROL, 32'd2, "CONTROL");
@@ -1652,6 +1804,74 @@ module xbar_sched_tb;
       check_count(random.below(PORTS), random.below(PORTS), 1'b1, "drained");
     end
     check_status("after resets");
+  endtask
+
+  // Ramp inputs 2k and 2k+1 together on output 2k+1 through a train, then let them take the
+  // output from each other in live slots
+  // The train steps each odd input's S-edge weight by one from zero. In the first live slot
+  // the even input wins the tie, and its cycle takes A' exactly when that weight is right.
+  task automatic ramp_pairs(int trained, int live, string label);
+    request_set pairs;
+    int changes;
+    logic [31:0] holders;
+    pairs = no_requests();
+    for (int i = 0; i < PORTS; i++) begin
+      pairs = add_request(pairs, i, i | 1);
+    end
+    note($sformatf("%s: inputs 2k and 2k+1 to output 2k+1, %0d abandoned slots, then %0d live", label,
+                   trained, live));
+    start_train(label);
+    repeat_requests(pairs, trained + live);
+
+    // Open the live slots at an even tie pointer
+    while (repeat_slots > live || slot_index % 2 != 0) begin
+      @(posedge clk);
+    end
+    abandon_train = 1'b0;
+    note($sformatf("%s: live from slot %0d", label, slot_index));
+
+    // Count the times an output changes hands in the live slots
+    changes = 0;
+    holders = '1;
+    while (repeat_slots > 0) begin
+      logic [31:0] now;
+      wait_slots(1);
+      if (model_checking && branches.size() == 1) begin
+        for (int i = 0; i < PORTS; i++) begin
+          now[i] = branches[0].model.permutation[i] == 5'(i | 1);
+        end
+        changes += $countones((now ^ holders) & 32'h5555_5555);
+        holders = now;
+      end
+    end
+    wait_slots(4);
+    note($sformatf("%s: outputs changed hands %0d times", label, changes));
+    checks++;
+    if (changes < live) begin
+      fail($sformatf("%s: outputs changed hands only %0d times in %0d live slots", label, changes, live));
+    end
+    for (int k = 0; k < 4; k++) begin
+      int i;
+      i = random.below(PORTS);
+      check_count(i, i | 1, 1'b1, label);
+    end
+  endtask
+
+  task automatic run_weights();
+    int short_ramp;
+    int long_ramp;
+    short_ramp = 1978;
+    long_ramp = 8180;
+    void'($value$plusargs("short_ramp=%d", short_ramp));
+    void'($value$plusargs("long_ramp=%d", long_ramp));
+    bring_up();
+
+    // Weights of about 2^11 in both registers, then about 2^13 in W
+    ramp_pairs(short_ramp, 48, "short ramp");
+    note("core reset to clear the queues");
+    core_reset_pulse(10);
+    ramp_pairs(long_ramp, 16, "long ramp");
+    check_status("after the ramps");
   endtask
 
   task automatic run_ring_phase();
@@ -1780,6 +2000,7 @@ module xbar_sched_tb;
       int status;
       int read_status;
       logic [31:0] read_value;
+      logic header_done;
       offset_ns = 4 * k;
 
       // Reset during a write
@@ -1789,6 +2010,9 @@ module xbar_sched_tb;
         ring.write_register(REG_CONTROL, control, write_status);
         ring_reset_after_header(offset_ns);
       join
+      // A write whose header came back done and whose data word went out lands, even when
+      // the ring reset lost its answer
+      header_done = ring.answered && ring.answered_header[23:20] == STATUS_DONE && ring.frame_words_driven >= 2;
       status = RING_LOST;
       for (int attempt = 0; attempt < 8 && status != int'(STATUS_DONE); attempt++) begin
         ring_read(REG_CONTROL, value, status);
@@ -1796,12 +2020,13 @@ module xbar_sched_tb;
       checks++;
       if (status != int'(STATUS_DONE)) begin
         fail($sformatf("CONTROL read after ring reset answered %0d", status));
-      end else if (value != control && (value != 32'(cfg_now.control) || write_status == int'(STATUS_DONE))) begin
+      end else if (value != control && (value != 32'(cfg_now.control) || write_status == int'(STATUS_DONE) ||
+                                        header_done)) begin
         fail($sformatf("CONTROL 0x%0h after a write of 0x%0h answered %0d and a ring reset %0d ns after it",
                        value, control, write_status, offset_ns));
       end else begin
-        note($sformatf("write answered %0d, ring reset %0d ns after its header: CONTROL %0d", write_status,
-                       offset_ns, value));
+        note($sformatf("write answered %0d, header%s seen done, ring reset %0d ns after it: CONTROL %0d",
+                       write_status, header_done ? "" : " not", offset_ns, value));
         cfg_now.control = value[2:0];
       end
 
@@ -1814,6 +2039,23 @@ module xbar_sched_tb;
       read_count_after_reset(16 + k % 9, 10, $sformatf("first read after reset at %0d ns", offset_ns));
       check_count(k % 16, 0, 1'b0, "second read after reset");
     end
+
+    // Reset the ring in scan test mode, where the node takes its reset straight from the port,
+    // after a lone header for another node has left it waiting for a data word
+    note("ring reset with test_mode high, after a lone header");
+    test_mode = 1'b1;
+    ring.send_queue.push_back({OP_READ, 6'h14, 4'd0, 4'd0, REG_ID});
+    wait_ring(4);
+    @(posedge ring_clk);
+    #2ns ring_rst_n = 1'b0;
+    wait_ring(2);
+    #1ns ring_rst_n = 1'b1;
+    wait_ring(4);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a ring reset in test mode");
+    test_mode = 1'b0;
+    wait_ring(4);
+    expect_register(REG_CONTROL, 32'(cfg_now.control), '1, "CONTROL after a ring reset in test mode");
+
     traffic = TRAFFIC_IDLE;
     checks++;
     if (!model_checking) begin
@@ -2099,6 +2341,32 @@ module xbar_sched_tb;
     configure(REG_OUTPUT_ENABLE, '1, "enable output 12");
     wait_drained(200, "output 12 enabled again");
     check_count(0, 12, 1'b1, "output 12 drained");
+
+    // Make each shift of the inputs S in turn, queue a cell on every S edge in the slot after,
+    // and disable every output before the slots run again, so that every input's S edge to
+    // every output meets a disabled output once; then the same with every input disabled
+    note("disabled ports under queued S edges of every shift");
+    for (int shift = 0; shift <= PORTS; shift++) begin
+      request_set shifted;
+      logic [15:0] address;
+      string label;
+      shifted = no_requests();
+      for (int i = 0; i < PORTS; i++) begin
+        shifted = add_request(shifted, i, (i + shift) % PORTS);
+      end
+      address = (shift < PORTS) ? REG_OUTPUT_ENABLE : REG_INPUT_ENABLE;
+      label = (shift < PORTS) ? $sformatf("outputs disabled under shift %0d", shift) : "inputs disabled";
+      traffic = TRAFFIC_IDLE;
+      wait_drained(100, label);
+      repeat_requests(shifted, 2);
+      wait_repeated(0);
+      abandon_train = 1'b1;
+      configure(address, '0, label);
+      abandon_train = 1'b0;
+      wait_slots(4);
+      configure(address, '1, label);
+      wait_drained(100, label);
+    end
     check_drop_count("after enables");
     clear_drop_count();
     check_drop_count("cleared");
@@ -2134,6 +2402,7 @@ module xbar_sched_tb;
       "core_reset": run_core_reset();
       "strobe": run_strobe();
       "ports": run_ports();
+      "weights": run_weights();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_model_health();
