@@ -155,11 +155,11 @@ check-floorplan: place
 	LEVEL=xbar_sched STAGE=floorplan DEF=$(TOP)/floorplan.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
 	LEVEL=xbar_sched STAGE=placed DEF=$(TOP)/placed.def $(CHECK_LEFS) openroad -no_splash -exit flow/check_floorplan.tcl
 
-# Pictures of the placed levels for the run records, cells coloured by unit
+# Pictures of the routed levels for the run records, cells coloured by unit
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-pictures: place views-merge_engine
-	python3 flow/layout_picture.py --def $(TOP)/placed.def --lef $(CELL_LEFS) $(BLOCK_LEF_FILES) --png runs/xbar_sched_placed.png
-	python3 flow/layout_picture.py --def $(ME)/placed.def --lef $(CELL_LEFS) --png runs/merge_engine_placed.png --width 400
+pictures: route views-merge_engine
+	python3 flow/layout_picture.py --def $(TOP)/final.def --lef $(CELL_LEFS) $(BLOCK_LEF_FILES) --png runs/xbar_sched_routed.png
+	python3 flow/layout_picture.py --def $(ME)/final.def --lef $(CELL_LEFS) --png runs/merge_engine_routed.png --width 400
 
 # Routed layout: legality, supplies, wires, router violations, constraints and slack
 # $(call check_route,level,stage folder,sdc,variables)
@@ -210,3 +210,10 @@ own-checks: flow-checks
 	$(MAKE) model-check partition-test x-check
 
 .PHONY: function-xbar_sched function-merge_engine model-check partition-test flow-checks ci own-checks check-route
+
+# The ECO revision: the threshold rule patch applied to a copy of this working tree
+ECO_SRC ?= build/eco/src
+eco-src:
+	rm -rf $(ECO_SRC)
+	eco/apply.sh $(ECO_SRC)
+.PHONY: eco-src
