@@ -276,6 +276,27 @@ Clock gates (``clock_gate``, ICGx1 with SE on ``scan_en``) gate the
 registers that load once a slot (A', the candidate counts, the grant
 registers) and the configuration registers.
 
+Clock tree
+~~~~~~~~~~
+
+Each level builds its own tree for ``clk`` after placement, and the top a
+second one for ``ring_clk``. The trees use SLVT buffers (BUFx12f at the
+root, BUFx4 to BUFx12f below), are estimated with M5's wire values and
+route on M4 and above. Skew is held to 20 ps and the slew at register clock
+pins to 55 ps, inside the sign-off's 30 ps window for port registers and its
+60 ps clock slew limit. The counter macros are sinks of the top's tree like
+its registers.
+
+The partition's tree is inside its views, so the top's tree reaches the
+partition's ``clk`` pin earlier than its own registers by the partition's
+insertion delay, which keeps the two levels' registers in step. The port
+budgets of both levels count from each level's mean register arrival, so
+they hold for the tree as built.
+
+The counter macros need 50 ps of hold at their inputs at every corner, more
+than a register's clock-to-output covers. Hold repair pads those inputs
+with delay cells (HB1 to HB4), which are free for hold repair only.
+
 Scan
 ~~~~
 
@@ -339,6 +360,11 @@ crossbar registers in the elbow and the south leg, and the ring node at the
 north end of the west strip. These positions are a starting point and are
 changed from the density and congestion maps; the run records give the
 positions used.
+
+The west strip is 45 um wide. At 30 um the wires between the counters and
+the partition's west pins overflowed routing along the partition's west
+edge. Cells other than buffers are kept 3 um away from the partition's west
+and south edges, where its pins are.
 
 Requests and grants are on the west edge in port order, port 0 at the south
 end and each port's request pins beside its grant pins; the strobe and the
