@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tests/checks.mk
+include flow/flat_timing.mk
 
 # The installed flow's platform files
 export FLOW_HOME ?= /opt/orfs/flow
@@ -174,16 +175,23 @@ check-route: route
 	$(call check_route,xbar_sched,$(TOP_FINAL),constraints/xbar_sched_func.sdc,$(TOP_BLOCKS))
 
 # Constraints and taps before routing
-early: place
+early: place $(MACRO_POWER_LIB)
 	signoff run signoff/merge_engine.toml --early $(ME)/placed.def
 	signoff run signoff/xbar_sched.toml --early $(TOP)/placed.def
 
 versions: tool-versions
 
+# The counter macro's view for power and IR, without its internal power, so that each macro
+# counts the specification's 1.5 mW; sign-off's top configuration names it
+MACRO_POWER_LIB = build/views/fakeregfile_32x46.lib
+$(MACRO_POWER_LIB): $(MACRO_LIB) flow/macro_power_lib.py
+	python3 flow/macro_power_lib.py $(@D) --lib $<
+macro-power-view: $(MACRO_POWER_LIB)
+
 # Function checks of each level: lock, design description, bench and mutants
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS ?= 5
-function-xbar_sched:
+function-xbar_sched: $(MACRO_POWER_LIB)
 	signoff run signoff/xbar_sched.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-xbar_sched
 function-merge_engine:
 	signoff run signoff/merge_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-merge_engine
@@ -216,4 +224,4 @@ ECO_SRC ?= build/eco/src
 eco-src:
 	rm -rf $(ECO_SRC)
 	eco/apply.sh $(ECO_SRC)
-.PHONY: eco-src
+.PHONY: eco-src macro-power-view

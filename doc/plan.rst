@@ -376,9 +376,9 @@ which is one layer below its limit, so that the top can cross the
 partition on M6 (horizontal) and M7 (vertical). The grid has M1 and M2
 rails, M5 and M6 straps, and an M8/M9 mesh at the top; the partition's
 grid ends in M7 straps, its power pins, which the top's M8 reaches by vias.
-The grid is fed at the chip's bumps on M9, taken as the strap segments
-under each bump pad, at a bump pitch of 50 um per rail. Static IR drop is
-at most 3% per rail, shared as 2.0% at the top and 1.0% in the partition.
+The grid is fed at the chip's bumps on M9 (see "Power and IR drop"). Static
+IR drop is at most 3% per rail, shared as 2.0% at the top and 1.0% in the
+partition.
 
 Power and IR drop
 -----------------
@@ -389,13 +389,39 @@ macro at this clock, so power and IR read a run-time copy of that view
 without its internal power, made by a committed script, and sign-off adds
 the 1.5 mW.
 
-The partition is analysed on its own, with its share of 1.0%. The top's
-IR analysis must see the partition's current too: it takes the partition's
-power from the partition's own sign-off run and spreads it over the
-partition's M7 supply pins. You can check this in the top's power report,
-whose total must include the partition's power. Without it about 45% of
-the current under the mesh would be missing, and a top drop of 2.0% would
-really be about 3.6%.
+The grid is fed at the chip's bumps, which stand over the block on M9.
+Until the chip's bump map is known, the analysis assumes the array below.
+A bump whose pad would reach past the die or over the notch is left out.
+
+===================== ============================================================
+quantity              assumed value
+===================== ============================================================
+bump pitch            50 um in x and in y, on each rail
+bump pad              16 um by 16 um
+VDD bumps             centres at (25 + 50 i, 25 + 50 j) um from the die's
+                      south-west corner
+VSS bumps             25 um east and 25 um north of the VDD bumps
+===================== ============================================================
+
+Each bump feeds the M9 straps of its own rail whose centre lines pass under
+its pad, over the length that the pad covers and never along the whole
+strap. Sign-off takes each such segment at its vias to M8, where the
+solver's nodes lie. ``flow/bump_sources.py`` writes these feed points from
+the top's DEF into ``signoff/xbar_sched.power.toml``, which the top's
+configuration includes. You must write that file again whenever the outline
+or the M8 and M9 straps change.
+
+The partition is analysed on its own, with its share of 1.0%, and is fed
+over its M7 supply pins. The top's M8 straps reach each of these pins every
+10.8 um, so feeding the whole pin instead of those vias changes the
+partition's drop by a few hundredths of a percent.
+
+The top's IR analysis must see the partition's current too: it takes the
+partition's power from the partition's own sign-off run and spreads it over
+the partition's M7 supply pins. You can check this in the top's power
+report, whose total must include the partition's power. Without it about
+45% of the current under the mesh would be missing, and a top drop of 2.0%
+would really be about 3.6%.
 
 Sizes and margins
 -----------------

@@ -1,5 +1,5 @@
 # Crossbar scheduler top level: implementation settings
-include = "signoff/xbar_sched.limits.toml"
+include = ["signoff/xbar_sched.limits.toml", "signoff/xbar_sched.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -16,9 +16,11 @@ sdc = ["constraints/xbar_sched_func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_sched_shift.sdc"]
 
+# The macro's view without internal power (make macro-power-view), so power and IR count 1.5 mW
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.v"]
+lib = "build/views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "merge_engine"
