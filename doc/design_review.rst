@@ -161,7 +161,9 @@ Review of the two-level split
        threshold mid-slot.
      - medium
      - m is captured in c0 with the other fields.
-     - Not run yet: ECO bench
+     - ECO revision's bench (``eco/``): ``test=threshold`` writes each
+       code at all eight slot phases under traffic, ``test=ring_phase``
+       changes it with every write (both pass on the patched copy)
    * - R17
      - The locked cell limits allow a level above what sign-off fits.
      - medium

@@ -2,10 +2,13 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup figures
-at SS on the core clock with 5% derates and 25 ps of uncertainty, ideal
-clocks and wires estimated from placement, after setup repair at
-placement. Hold, detailed routing and DRC have not been run on any layout
-yet, so those columns are empty. The records hold the paths and causes.
+at SS on the core clock with 5% derates and 25 ps of uncertainty. Up to run
+C1 they are at placement, with ideal clocks and wires estimated from
+placement; for run f1 they are after routing, with propagated clocks, on the
+router's extraction, and hold is at FF. For run f1, overflow is what the
+global route after repair reported before its last rerouting passes (which
+print no final figure), and DRC is the router's violation count. The records hold the paths and causes, and sign-off's own
+figures of each run are in ``signoff.csv``.
 
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 run  level        stage reached  WNS     TNS       hold     over-  DRC       area (die, um)            record
@@ -19,6 +22,8 @@ h1   merge_engine global route   0.0     0.0       not run  0      not run   124
 h1   xbar_sched   global route   -1.3    -0.001    not run  0      not run   274.2 x 277.8             ``floorplan_second_pass.rst``
 C1   merge_engine global route   0.0     0.0       not run  1      not run   124.4 x 185.5             ``../README.rst``
 C1   xbar_sched   global route   +26.1   0.0       not run  15     not run   274.2 x 277.8             ``../README.rst``
+f1   merge_engine GDS            +9.4    0.0       +12.5    0      0         124.4 x 185.5             ``first_full_pass.rst``
+f1   xbar_sched   GDS            -0.2    -0.0004   +10.1    2407   1         299.2 x 277.8             ``first_full_pass.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run h1 is a clean rebuild of both levels from commit 348f77a with the

@@ -51,3 +51,41 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Clock-domain crossings between the core and ring clocks, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.transfer_acknowledge", "u_ring_node.transfer_request", "u_voq_counters.ready"]
+reason = "request, acknowledge and core-ready levels of the ring handshake, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stage"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.transfer_status", "u_config_regs.transfer_read_data"]
+to = ["u_ring_node.held_status", "u_ring_node.held_valid", "u_ring_node.held_data"]
+reason = "read data and status are held by the core from its acknowledge until the request falls, and the ring node loads them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.transfer_write", "u_ring_node.transfer_write_data", "u_ring_node.transfer_address"]
+to = ["u_config_regs.access_write", "u_config_regs.access_data", "u_config_regs.access_address"]
+reason = "write flag, address and data are held by the ring node from the request to the acknowledge, and the core loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "with test_mode low the reset_sync bypass never passes rst_n on; synthesis merged the bypass into the reset copies' logic, so the port reaches their data pins only in structure"
