@@ -78,7 +78,7 @@ Updates and reads of slot t, for input i (an odd input is one cycle after
 an even one in every row):
 
 ==================== ================ ============== ======================================
-event                cycle (even/odd) written       what it is
+event                cycle (even/odd) written        what it is
 ==================== ================ ============== ======================================
 INC(t)               c1 / c2          c3 / c4        accepted request of slot t, +1
 request read         c1 / c2                         the read of INC(t); w(i) = read + 1
@@ -432,7 +432,7 @@ quantity                       value and where it comes from
 slot                           8 x 0.851 ns = 6.808 ns, 146.9 M matchings/s
 cell rate                      32 ports x 256 bytes x 146.9 M = 9.6 Tb/s
 count                          20 bits, saturating at 2^20-1 (about 268 MB a VOQ)
-difference e(i)                21 bits signed, |e| <= 2^20-1
+difference e(i)                21 bits signed, magnitude at most 2^20-1
 masked sum                     26 bits signed: 32 x (2^20-1) + 1 + 4 < 2^25
 stage budget                   0.851 ns less 25 ps uncertainty, about 70 ps clock-to-output
                                and 40 ps setup of a scan flop, and 5% derate: about
