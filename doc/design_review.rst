@@ -109,7 +109,8 @@ Review of the plan
      - medium
      - Power and IR use a copy of the macro view without internal power;
        four macro groups; feeds at the bump segments.
-     - Not run yet: needs the first routed layout and its power run
+     - Run f1: each macro counts 1.5 mW (26.3 mW for the 16 with their
+       leakage); the VSS drop is 4.06% at macro 0, against 2.0%
    * - R12
      - A map bit that follows the counter write lets a slot grant a VOQ
        whose request lands during its fallback; a write-back of a view
@@ -221,7 +222,8 @@ Later reading of the plan
      - The top's IR run takes the partition's power from its own sign-off
        run, spread over its M7 supply pins, and the total current is
        checked to include it.
-     - Not run yet: needs routed layouts of both levels
+     - Run f1 (``runs/first_full_pass.rst``): fails. The partition's own
+       run did not pass, so the top's power counted the partition at 0 mW
    * - R23
      - Found by the first placement, not by a review: the partition, 44% of
        the L and 82% of its height, cut the top's logic into three regions

@@ -127,7 +127,89 @@ top, at SS and FF.
 Sign-off
 --------
 
-See the sign-off sections below, added as each run ended.
+Both levels were run with every check but DRC, ``signoff run CONFIG --only
+... --record`` at 4 and 2 jobs beside CI run C4. DRC was left out because the
+partition's 50 windows took about 17 minutes each with the other runs on the
+machine; a first whole run of the partition was ended by the machine running
+out of memory. The top also left out the function checks, which CI run C4
+ran on the same commit, and its gate-level and coverage runs. The figures are
+in ``signoff.csv``, which the sign-off command wrote (``--record``).
+
+Partition (``SIGNOFF FAIL``: 21 passed, gate-level simulation failed, the
+electrical check open, bench, mutants and DRC not run in this run)::
+
+   PASS  slack        30 of 30 items passed, 3548 s
+   PASS  ir           2 of 2 items passed, 4555 s
+   PASS  routing      6 of 6 items passed, 4602 s
+   PASS  coverage     3 of 3 items passed, 4606 s
+   FAIL  gatesim      0 of 22 items passed, 4627 s
+           fail synth/test=workload: fails from seed2, seed3, ones: %Error:
+           arrival_matcher.sv:180: Assertion failed in
+           xbar_sched_tb.dut.u_arrival_matcher.g_check[0]
+   OPEN  electrical   11 of 13 items passed, 3544 s
+           fail slew/func/SS: 19 pins over; worst
+           u_labeler.g_gate[3].u_gate.u_cell/SE 0.4261 ns (at most 0.32)
+   PASS  clocks       10 of 10 items passed, 5631 s
+
+============================== =================================================
+figure                         value
+============================== =================================================
+setup slack, SS / TT / FF      +19.6 / +105.5 / +135.6 ps (functional mode)
+hold slack, SS / TT / FF       +29.6 / +18.0 / +11.8 ps
+clock latency and skew         235 ps, 14 ps; port registers within 7 ps
+power (bench workload, TT)     6.83 mW, of which 1.79 mW clock
+static IR drop                 0.25% (1.7 mV) against 1.0%
+coverage of the RTL            100% of lines and branches
+placed cells                   101,982 (13,750 um2), 61.7% of the core
+============================== =================================================
+
+The gate-level runs stop at 0 ns: the testbench holds the top's RTL round
+the partition's netlist, and the arrival matcher's permutation assertion is
+disabled by its registered reset copy, which starts at a random value (and at
+one from all ones). It fires before the bench's reset has reached it, so no
+run gets to the partition's netlist.
+
+Top (``SIGNOFF FAIL``: 20 passed; IR, electrical, levels and goals failed;
+bench, coverage, mutants, gate-level simulation and DRC not run in this
+run)::
+
+   PASS  slack        39 of 39 items passed, 2492 s
+   PASS  routing      6 of 6 items passed, 2922 s
+   PASS  clocks       16 of 16 items passed, 3774 s
+   FAIL  ir           1 of 2 items passed, 2611 s
+           fail drop/VSS: 4.056 % (at most 2), 28.4 mV at
+           u_voq_counters.g_macro[0].u_ram.u_macro (7.36, 14.016)
+   FAIL  electrical   7 of 13 items passed, 2485 s
+           fail slew/func/SS: 104 pins over; worst
+           u_slot_timer.slot_live[20]$_DFF_P_/SE 0.6801 ns (at most 0.32)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail merge_engine: no run of its own has judged this GDS
+   ERROR goals        0 of 2 items passed, 0 s
+           error bench_slot_cycles: this run measured no figure bench_slot_cycles
+
+============================== =================================================
+figure                         value
+============================== =================================================
+setup slack, SS / TT / FF      +17.9 / +157.7 / +202.9 ps (functional mode)
+hold slack, SS / TT / FF       +12.8 / +6.2 / +0.013 ps
+clock latency and skew         307 ps, 47 ps; port registers within 20 ps
+power (bench workload, TT)     45.7 mW, of which 26.3 mW the counter macros and
+                               0.0 mW the partition
+static IR drop                 VDD within 2.0%, VSS 4.06% (28.4 mV)
+placed cells                   134,285 (16,515 um2), 51.3% of the core with the
+                               blocks
+============================== =================================================
+
+The router's one M2 short is not seen by sign-off's routing check, which runs
+the router's checker afresh and passes; the project's route check still
+counts it from the router's report. The goals check needs the bench's
+figures, which this run left out (CI run C4 measured 8 cycles a matching and
+21 cycles from request to grant). The levels check fails because the
+partition's own run did not pass, and for the same reason the top's power
+and IR runs took the partition as drawing nothing: the partition's 6.8 mW
+is missing from the top's analysis, so the top's real drop is higher than
+4.06%, and the check of the specification's "Power and IR drop" rule (R22 in
+the design review) fails in this run.
 
 What failed or went unchecked
 -----------------------------
@@ -139,3 +221,8 @@ What failed or went unchecked
 * The flat timing misses above.
 * Repair added 41,877 buffers at the top, 43% more cell area than synthesis
   gave, most of it in the rounds on global routes and extracted wires.
+* The top's VSS drop, the partition's missing current in the top's power
+  and IR runs, and the gate-level runs' stop on the arrival matcher's
+  assertion.
+* DRC at both levels, and the top's gate-level and coverage runs, were not
+  run.

@@ -1,0 +1,26 @@
+name,figure,value
+merge_engine,cell_area_um2,13750.4
+merge_engine,core_area_um2,22403.3
+merge_engine,die_area_um2,23067.9
+merge_engine,excepted_endpoints,0
+merge_engine,exceptions,2
+merge_engine,hold_slack_ns,0.011843
+merge_engine,period_ns,0.851
+merge_engine,power_mw,6.82929
+merge_engine,setup_slack_ns,0.019623
+merge_engine,synth_cells,86509
+merge_engine,timed_endpoints,33414
+merge_engine,wire_length_um,765384
+xbar_sched,cell_area_um2,16514.7
+xbar_sched,core_area_um2,80656.5
+xbar_sched,die_area_um2,83130.6
+xbar_sched,excepted_endpoints,601
+xbar_sched,exceptions,27
+xbar_sched,hold_slack_ns,1.3e-05
+xbar_sched,max_delays_ns,2.851
+xbar_sched,period_ns,0.851
+xbar_sched,power_mw,45.706
+xbar_sched,setup_slack_ns,0.017925
+xbar_sched,synth_cells,90600
+xbar_sched,timed_endpoints,42178
+xbar_sched,wire_length_um,1.69165e+06
