@@ -124,6 +124,12 @@ in ``signoff/pending``; and the targets check finds the port registers'
 clock arrivals within 7 ps of their mean in the partition and 18 ps in the
 top, at SS and FF.
 
+The route check was seen to fail on bad inputs: on the partition with a
+router report holding one short and a constraint file that names a missing
+port, it failed the router count (exit 1) and its make recipe's search found
+the warning ``port 'no_such_port' not found``. It also failed the top in run
+f1 on the short and the hold figure before ``signoff/pending`` listed them.
+
 Sign-off
 --------
 
