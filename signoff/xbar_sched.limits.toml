@@ -94,3 +94,9 @@ max = 8.0
 [[goal]]
 figure = "bench_request_grant_cycles"
 max = 22.0
+
+# Outline: the L's bounding box at 56% utilization of both levels' cells, taps and macros at the
+# floorplan (26,130 um2 from the frozen RTL's synthesis; the L is 0.76 of its bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 63600
