@@ -28,3 +28,8 @@ proc repair_on_routes {hold_margin} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
         -design_args {-case_ports -slew_margin 10}
 }
+
+# Keep every port's buffer through every repair
+# Without it the repair at placement took out the buffer behind an input that drove a single
+# register (ring_in_data[19] in the second full pass).
+set_opt_config -keep_port_buffers 1
