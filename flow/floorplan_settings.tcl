@@ -8,21 +8,19 @@ set partition_margin 1.08
 
 # Top: core margin, the strip west of the partition and the channels east and north of it
 set top_margin 2.16
-set west_strip 45.0
+set west_strip 24.0
 set channel 8.0
 
 # Least height of the elbow band under the partition
 # The arrival matcher, the top's largest unit, stands in this band beside the counter macros.
-# Bands of 35 and 60 um, which 56% utilization allows, spread it along the south leg, and the
-# top then missed timing and overflowed in global routing.
-set elbow_least 80.0
+set elbow_least 70.0
 
-# Outlines, fixed at RTL freeze in sites and rows
-# Both were sized for 56% utilization of cells and macros from the synthesis of the frozen RTL,
-# the partition 1.5 times as tall as wide so that its west edge is as long as the top's column of
-# counter macros (2.0 missed placement by 47 ps). The partition is 124.578 x 186.030 um with its
-# margin, and the top's die 299.592 x 278.370 um.
-set partition_sites 2267
-set partition_rows 681
-set top_sites 5468
-set top_rows 1015
+# Outlines in sites and rows
+# The die is 251.964 x 251.910 um (63,472 um2), and its L holds both levels' cells, taps and
+# macros at 54% at the floorplan. The partition is 116.964 x 169.290 um with its margin, at 66%
+# of its core, and fills the west leg between the macro strip, the east channel and the elbow band.
+# The west strip is just wide enough for the two macro columns and their pin channel.
+set partition_sites 2126
+set partition_rows 619
+set top_sites 4586
+set top_rows 917
