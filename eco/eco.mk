@@ -5,10 +5,10 @@ ECO = build/eco
 ECO_TOP = $(ECO)/xbar_sched
 ECO_LAYOUT := $(ECO_TOP)/layout-$(call key,$(TOP_FINAL),eco/eco_layout.tcl flow/gds.sh flow/gds_stable.py)
 ECO_PLACED := $(ECO_TOP)/placed-$(call key,$(TOP_PLACE),eco/eco_layout.tcl)
-ECO_SYNTH := $(ECO_TOP)/synth-$(call key,$(TOP_PARAMETERS),eco/rule_threshold.patch eco/apply.sh $(RTL) \
+ECO_SYNTH := $(ECO_TOP)/synth-$(call key,$(TOP_PARAMETERS),eco/rule_threshold.patch eco/revision_field.patch eco/apply.sh $(RTL) \
 	constraints/xbar_sched_func.sdc tools/synth.tcl tools/tools.mk)
 
-.PHONY: eco-layout eco-placed eco-synth eco-design eco-equiv
+.PHONY: eco-layout eco-placed eco-synth eco-design eco-equiv eco-scan-shift eco-check-targets
 
 # Apply the ECO to the routed top and write its GDS as the base's is written
 $(ECO_LAYOUT)/final.gds: $(TOP_FINAL)/final.gds
@@ -46,3 +46,20 @@ eco-design: eco-src
 # The proof's folder is inside the copy (build/eco/src/build/equiv), so eco-src clears it.
 eco-equiv: eco-layout eco-src
 	$(MAKE) -C $(ECO_SRC) equiv-xbar_sched TOP_EQUIV_NETLIST=$(abspath $(ECO_TOP)/final.v)
+
+# Shift through every chain of the routed ECO, with the base partition inside
+ECO_CHECKS = $(ECO)/checks
+eco-scan-shift: eco-layout
+	SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift PARTITION_NETLIST=$(ME)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+	  tests/run_scan_shift.sh xbar_sched
+
+# Read the utilization, SLVT share and port register skew of the routed ECO, one session a corner
+# $(call eco_targets,corner)
+eco_targets = @mkdir -p $(ECO_CHECKS); echo "targets: ECO at $(1), log in $(ECO_CHECKS)/targets_xbar_sched_$(1).log"; \
+	LEVEL=xbar_sched CORNER=$(1) DEF=$(ECO_TOP)/final.def OUT=$(ECO_CHECKS) PARTITION_DEF=$(ME)/final.def $(TOP_BLOCKS) \
+	  openroad -no_splash -exit flow/check_targets.tcl > $(ECO_CHECKS)/targets_xbar_sched_$(1).log 2>&1; \
+	status=$$?; grep -E "^targets:|^Error" $(ECO_CHECKS)/targets_xbar_sched_$(1).log; exit $$status
+
+eco-check-targets: eco-layout views-merge_engine
+	$(call eco_targets,SS)
+	$(call eco_targets,FF)

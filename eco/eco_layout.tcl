@@ -154,6 +154,7 @@ set write_flag [pin_net [find_one "u_config_regs.access_write*"] QN]
 set ready [pin_net [find_one "u_voq_counters.ready\$*"] QN]
 set reset [pin_net [find_one "register_rst_n*"] QN]
 set readback_flops [lmap bit {4 5} { find_one "u_config_regs.transfer_read_data\\\[$bit\\\]*" }]
+set revision_flop [find_one "u_config_regs.transfer_read_data\\\[8\\\]*"]
 
 # Find the partition's threshold pins and the ties that hold them
 set partition [find_one u_merge]
@@ -306,6 +307,20 @@ foreach bit {0 1} flop $readback_flops {
         [list A1 $select A2 [lindex $control_value $bit] B $data Y $merged]
     [$flop findITerm D] connect $merged
 }
+
+# Set the revision field of ID to 1 in the read data as ID loads it
+# An ID read loads as a CONTROL read does, but with address bit 0 low. Of the field's bits only bit
+# 8 reads 1, and the base loads 0 there on an ID read, so an OR at that flop's input is enough.
+set decode_ready [add_net eco_read_decode_ready]
+add_cell NOR2x1_ASAP7_75t_R eco_revision_decode_ready [list A [lindex $state 0] B $ready Y $decode_ready]
+set id_select [add_net eco_read_id]
+add_cell AND5x1_ASAP7_75t_R eco_revision_address [list A $low_address B $middle_address C $zeros \
+    D [lindex $address 0] E $running Y $id_select]
+set data [pin_net $revision_flop D]
+[$revision_flop findITerm D] disconnect
+set merged [add_net eco_read_data_8]
+add_cell AO21x1_ASAP7_75t_R eco_revision_data [list A1 $id_select A2 $decode_ready B $data Y $merged]
+[$revision_flop findITerm D] connect $merged
 
 # Find the clock port behind a clock pin, through buffers and clock gates
 proc clock_port {iterm} {
