@@ -46,3 +46,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The partition alone at its ports, with counts that the top's bench cannot reach in a short run
+[[extra_bench]]
+top = "merge_engine_tb"
+files = ["model/sched_model_pkg.sv", "tests/merge_engine_tb.sv"]
+plusargs = ["+test=partition_ports"]

@@ -86,7 +86,7 @@ module merge_engine_tb;
   logic [3:0] scan_out;
   logic [2:0] threshold_pins;
 
-  merge_engine u_merge (
+  merge_engine dut (
     .clk(clk),
     .rst_n(rst_n),
     .merge_start(merge_start),
@@ -113,8 +113,14 @@ module merge_engine_tb;
     .scan_out(scan_out)
   );
 
-  initial clk = 1;
-  always #5 clk = ~clk;
+  // Clock of 10 ns unless +period_ns gives another
+  real period_ns = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
 
   // Plan state
   slot_plan plans[$];
@@ -566,6 +572,119 @@ module merge_engine_tb;
     end_segment();
   endtask
 
+  // Step a count across bit k of W or of CA on every input of one parity, then decide a 2-cycle
+  // with each neighbour on the result, so that a step that misses bit k flips the decision
+  task automatic plan_long_count(int k, bit on_candidate, bit upward, int parity);
+    int unsigned value;
+    bit [31:0] loaded;
+    port_t dest[PORTS];
+    port_t p[PORTS];
+    port_t before_perm[PORTS];
+    slot_plan test_slot;
+    string parity_name;
+
+    value = 1 << k;
+    parity_name = "even";
+    if (parity != 0)
+      parity_name = "odd";
+    begin_segment($sformatf("%s of %s across bit %0d on %s inputs", upward ? "carry" : "borrow",
+                            on_candidate ? "CA" : "W", k, parity_name));
+    for (int i = 0; i < PORTS; i++) begin
+      loaded[i] = i % 2 == parity;
+      dest[i] = port_t'(i);
+    end
+
+    // Load W from self A' edges: 2^k, or 2^k-1 before a carry, or 1 under a CA step
+    begin_plain_slot(1);
+    keep_all();
+    for (int i = 0; i < PORTS; i++)
+      if (loaded[i])
+        current.cand_count[i] = upward ? value - 1 : (on_candidate ? 1 : value);
+    end_slot();
+
+    // Step W with no decision, or step CA between its load and a decision that takes it
+    if (!on_candidate) begin
+      begin_plain_slot(0);
+      if (!upward)
+        grant_previous(100, 0);
+      end_slot();
+    end else if (!upward) begin
+      begin_plain_slot(1);
+      keep_all();
+      for (int i = 0; i < PORTS; i++)
+        if (loaded[i])
+          current.cand_count[i] = value;
+      grant_previous(100, 0);
+      end_slot();
+    end
+
+    // Test slot: pairs {2m, 2m+1} with W_A - W_S = 1 after a borrow, -1 after a carry
+    if (upward)
+      begin_slot(1, loaded, dest);
+    else
+      begin_plain_slot(1);
+    test_slot = current;
+    before_perm = partition.permutation;
+    for (int i = 0; i < PORTS; i++)
+      p[i] = port_t'(i ^ 1);
+    set_cycles(p);
+    for (int i = 0; i < PORTS; i++)
+      current.cand_count[i] = loaded[i] ? 0 : (upward ? value - 1 : value);
+    end_slot();
+    end_segment();
+    for (int i = 0; i < PORTS; i++)
+      plan_check(test_slot.perm[i] == (upward ? before_perm[i] : test_slot.cand_port[i]),
+                 $sformatf("input %0d: decision differs from the hand-worked one", i));
+  endtask
+
+  task automatic plan_long_counts();
+    for (int k = 1; k < 20; k++)
+      for (int path = 0; path < 4; path++)
+        for (int parity = 0; parity < 2; parity++)
+          plan_long_count(k, path / 2, path % 2, parity);
+  endtask
+
+  // Increment W or CA at 2^20-1 on the inputs of even bit count and at 2^20-2 on the others,
+  // so that every input and each input that differs from it in one bit take opposite steps
+  task automatic plan_saturation(bit on_candidate);
+    bit [31:0] full;
+    bit [31:0] everyone;
+    port_t dest[PORTS];
+    port_t p[PORTS];
+    port_t before_perm[PORTS];
+    slot_plan test_slot;
+
+    begin_segment($sformatf("INC on %s at and below 2^20-1", on_candidate ? "CA" : "W"));
+    for (int i = 0; i < PORTS; i++) begin
+      full[i] = $countones(i) % 2 == 0;
+      dest[i] = port_t'(i);
+    end
+    everyone = '1;
+
+    // Load W, or CA only, then increment it: W with no decision, CA between its load and a decision that takes it
+    begin_plain_slot(1);
+    keep_all();
+    for (int i = 0; i < PORTS; i++)
+      current.cand_count[i] = full[i] ? COUNT_MAX : COUNT_MAX - 1;
+    end_slot();
+    if (!on_candidate)
+      begin_plain_slot(0);
+
+    // Test slot: pairs {2m, 2m+1} with W_A - W_S = -1 after the increments, 0 in the ECO
+    begin_slot(1, everyone, dest);
+    test_slot = current;
+    before_perm = partition.permutation;
+    for (int i = 0; i < PORTS; i++)
+      p[i] = port_t'(i ^ 1);
+    set_cycles(p);
+    for (int i = 0; i < PORTS; i++)
+      current.cand_count[i] = full[i] || eco_mode ? COUNT_MAX : COUNT_MAX - 1;
+    end_slot();
+    end_segment();
+    for (int i = 0; i < PORTS; i++)
+      plan_check(test_slot.perm[i] == before_perm[i], $sformatf("input %0d: decision differs from the hand-worked one", i));
+  endtask
+
   // Random slots with gaps, abandons, enables and both bundles
   task automatic plan_random(string name, int slots, int unsigned seed);
     begin_segment(name);
@@ -765,6 +884,10 @@ module merge_engine_tb;
     plan_cycle_cases();
     $display("merge_engine_tb: planning bundle cases");
     plan_bundle_cases();
+    $display("merge_engine_tb: planning long counts");
+    plan_long_counts();
+    plan_saturation(0);
+    plan_saturation(1);
     $display("merge_engine_tb: planning random slots");
     plan_random("random slots, seed 1", 400, 32'h0000_1001);
     plan_random("random slots, seed 2", 400, 32'h0000_2002);
@@ -788,7 +911,7 @@ module merge_engine_tb;
       @(negedge clk);
       check_outputs(n);
       @(posedge clk);
-      #1;
+      #(period_ns / 10.0);
       if (n % 4000 == 3999)
         $display("merge_engine_tb: cycle %0d, %0d mismatches so far", n + 1, total_errors);
     end
@@ -803,8 +926,11 @@ module merge_engine_tb;
         $display("merge_engine_tb: FAILED %s (%0d mismatches)", segment_names[s], segment_errors[s]);
       end
     $display("merge_engine_tb: %0d passed, %0d failed", passed, failed);
-    if (failed != 0)
+    if (failed != 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "merge_engine_tb: %0d cases failed", failed);
+    end
+    $display("BENCH PASS");
     $finish;
   end
 
