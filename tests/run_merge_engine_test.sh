@@ -8,12 +8,15 @@ simulator=${1:-verilator}
 
 # The ECO revision drives the partition's sum_threshold pins with t
 revision=${2:-base}
-work=build/merge_engine_tb/$simulator-$revision
+
+# MERGE_ENGINE_SOURCE and MERGE_ENGINE_TB_DIR point the test at another copy of the partition and folder
+partition=${MERGE_ENGINE_SOURCE:-rtl/merge_engine.sv}
+work=${MERGE_ENGINE_TB_DIR:-build/merge_engine_tb}/$simulator-$revision
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-sources="model/sched_model_pkg.sv tests/merge_engine_tb.sv -y rtl +libext+.sv -v $cells"
+sources="model/sched_model_pkg.sv tests/merge_engine_tb.sv $partition -y rtl +libext+.sv -v $cells"
 defines=""
 [ "$revision" = eco ] && defines="-DECO_REVISION"
-[ -f rtl/merge_engine.sv ] || { echo "merge engine test: FAIL (rtl/merge_engine.sv is missing)"; exit 1; }
+[ -f "$partition" ] || { echo "merge engine test: FAIL ($partition is missing)"; exit 1; }
 mkdir -p "$work"
 
 # Build once for Verilator

@@ -4,9 +4,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Pick Verilator, or the simulator whose compile-and-run command is in SIM_RUN
+# MODEL_SOURCE and MODEL_CHECK_DIR point the check at another copy of the model and folder
 simulator=${1:-verilator}
-work=build/model_check/$simulator
-sources="model/sched_model_pkg.sv tests/model_check.sv"
+work=${MODEL_CHECK_DIR:-build/model_check}/$simulator
+model=${MODEL_SOURCE:-model/sched_model_pkg.sv}
+[ -f "$model" ] || { echo "model check: FAIL ($model is missing)"; exit 1; }
+sources="$model tests/model_check.sv"
 mkdir -p "$work"
 
 # Build once for Verilator
