@@ -13,14 +13,14 @@ set channel 8.0
 
 # Least height of the elbow band under the partition
 # The band holds the top's logic and the counter macros, two groups high.
-set elbow_least 85.0
+set elbow_least 96.0
 
 # Outlines in sites and rows
 # The die is 251.964 x 251.910 um (63,472 um2), and its L holds both levels' cells, taps and
-# macros at 54% at the floorplan. The partition is 138.240 x 154.440 um with its margin, at 61%
+# macros at 54% at the floorplan. The partition is 138.240 x 142.560 um with its margin, at 66%
 # of its core. It spans the west leg from the west gap to the east channel, so the top's logic
 # is one region in the band under it and east of it.
 set partition_sites 2520
-set partition_rows 564
+set partition_rows 520
 set top_sites 4586
 set top_rows 917

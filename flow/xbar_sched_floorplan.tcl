@@ -120,6 +120,11 @@ set halo 3.0
 create_blockage -soft -region [list $partition_x [expr {$partition_y - $halo}] [expr {$partition_x + $partition_width}] $partition_y]
 puts [format "floorplan: partition at (%.3f, %.3f), elbow band %.1f um" $partition_x $partition_y [expr {$partition_y - $margin}]]
 
+# Keep logic out of the channel east of the partition
+# With the band full, placement spilled logic into the channels, and its wires to the band crossed
+# the partition on M6 and M7 alone and overflowed there.
+create_blockage -soft -region [list [expr {$partition_x + $partition_width}] $partition_y $notch_x [expr {$die_height - $margin}]]
+
 # Counter macros in four groups of four in the band's south-west corner
 # Group g holds macros 4g to 4g+3 in two rows of two, port pairs rising to the north like the
 # pins. Groups 0 and 1 stand one above the other by the west edge, and groups 2 and 3 likewise
