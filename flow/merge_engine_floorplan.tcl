@@ -16,9 +16,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Take the core from the settings
-# The partition spans the north end of the top's west leg, and all its signal pins but the test
-# ports face the top's logic across its south edge.
+# Take the core fixed at RTL freeze
+# The partition fills the north end of the top's west leg. Its west edge faces the counter macros
+# and its south edge the top's logic under it.
 source flow/floorplan_settings.tcl
 set core_width [expr {$partition_sites * $site_width}]
 set core_height [expr {$partition_rows * $row_height}]
@@ -36,21 +36,21 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
 
-# Spread ports evenly over a stretch of one edge, in the order given, on alternate layers
-proc place_edge {edge from to ports layers} {
+# Spread ports evenly over a stretch of one edge, in the order given
+proc place_edge {edge from to ports} {
     global die_width die_height
+    set layer [expr {$edge in {west east} ? "M4" : "M5"}]
     set step [expr {($to - $from) / [llength $ports]}]
     set position [expr {$from + $step / 2}]
-    set index 0
     foreach port $ports {
         switch $edge {
+            west { set location [list 0 $position] }
+            east { set location [list $die_width $position] }
             south { set location [list $position 0] }
             north { set location [list $position $die_height] }
         }
-        set layer [lindex $layers [expr {$index % [llength $layers]}]]
         place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
         set position [expr {$position + $step}]
-        incr index
     }
 }
 
@@ -63,33 +63,44 @@ proc field {bus index width} {
     return $bits
 }
 
-# South edge, west to east: candidate counts, A' with the slot's enables, then the INC and DEC bundles
-# The counts face the counter macros in the top's south-west corner, A' the arrival matcher, and
-# each input's INC and DEC bundle, map flag, S, S^-1 and issue flags the top's accept, grant and
-# map registers and the fallback, which stand in the band further east. About 2,000 pins share
-# the edge, so they alternate between M3 and M5.
-set south {}
+# West edge, lower three quarters: each input's candidate counts, south to north
+# The top's counter macros stand along its west edge from the south edge of the die up to about
+# three quarters of the partition's height, in input order like these pins.
+set west {}
 for {set i 0} {$i < 32} {incr i} {
-    lappend south {*}[field cand_count $i 20]
-    if {$i == 15} { lappend south rst_n }
+    lappend west {*}[field cand_count $i 20]
+    if {$i == 15} { lappend west rst_n }
 }
+place_edge west 1 [expr {0.75 * $die_height}] $west
+
+# South edge, west part: A' and its inverse with the slot's enables, from the arrival matcher
+set south_west {}
 for {set i 0} {$i < 32} {incr i} {
-    lappend south {*}[field cand_port $i 5] {*}[field cand_input $i 5] {*}[field slot_en_in $i 1] {*}[field slot_en_out $i 1]
-    if {$i == 15} { lappend south merge_start merge_abandon {*}[field sum_threshold 0 3] }
+    lappend south_west {*}[field cand_port $i 5] {*}[field cand_input $i 5] {*}[field slot_en_in $i 1] {*}[field slot_en_out $i 1]
+    if {$i == 15} { lappend south_west merge_start merge_abandon {*}[field sum_threshold 0 3] }
 }
-lappend south clk inc_apply dec_apply
+place_edge south 1 [expr {0.55 * $die_width}] $south_west
+
+# Round the south-east corner: each input's INC and DEC bundles, its map flag, S, S^-1 and the
+# issue flags. Their top ends (accept, grant and map registers, fallback) stand in the top's south
+# leg and elbow, so pins on the west edge cost the map flag and the INC bundle about 270 um of
+# wire round the partition. Inputs 0 to 15 take the south edge, 16 to 31 the foot of the east edge.
+set south_east {clk inc_apply dec_apply}
+set east {}
 for {set i 0} {$i < 32} {incr i} {
-    lappend south {*}[field inc_valid $i 1] {*}[field inc_dest $i 5] {*}[field dec_valid $i 1] {*}[field dec_port $i 5] \
-        {*}[field dec_nonzero $i 1] {*}[field perm_port $i 5] {*}[field perm_issued $i 1] {*}[field perm_input $i 5] {*}[field perm_out_issued $i 1]
+    set bundle [concat [field inc_valid $i 1] [field inc_dest $i 5] [field dec_valid $i 1] [field dec_port $i 5] \
+        [field dec_nonzero $i 1] [field perm_port $i 5] [field perm_issued $i 1] [field perm_input $i 5] [field perm_out_issued $i 1]]
+    if {$i < 16} { lappend south_east {*}$bundle } else { lappend east {*}$bundle }
 }
-place_edge south 1 [expr {$die_width - 1}] $south {M3 M5}
+place_edge south [expr {0.55 * $die_width}] [expr {$die_width - 1}] $south_east
+place_edge east 1 [expr {0.45 * $die_height}] $east
 
 # North edge faces the test ports of the top
 set north {scan_en}
 for {set chain 0} {$chain < 4} {incr chain} {
     lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge north 2 [expr {$die_width - 2}] $north M5
+place_edge north 2 [expr {$die_width - 2}] $north
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R

@@ -13,10 +13,8 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
 
-# Place for timing and routing, buffering only once the cells have nearly settled
-# Repair at the first passes, on a rough placement, read wires as far longer than they end up and
-# spent a quarter of the top's cell area on buffers.
-global_placement -timing_driven -routability_driven -density 0.65 -keep_resize_below_overflow 0.1
+# Place for timing and routing
+global_placement -timing_driven -routability_driven -density 0.65
 
 # Stitch the chains on the first placement
 source flow/scan_stitch.tcl

@@ -45,18 +45,21 @@ set partition_height [expr {[[$partition getMaster] getHeight] / 1000.0}]
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / 1000.0}]
 
-# Take the die from the settings
-# The partition spans the north end of the west leg, with a gap to the west and channels to the
-# east and north. Under it the elbow band joins the south leg, and the top's logic and the counter
-# macros fill the band as one region. The L is sized for 56% utilization of both levels' cells,
-# taps and macros over its bounding box less the notch.
+# Take the die fixed at RTL freeze
+# The partition fills the north end of the west leg. West of it a strip holds the counter macros
+# and their logic, and channels run along its east and north edges. Under it, the elbow band joins
+# the west strip to the south leg, so the top's logic is one region. The outline was sized from
+# synthesis: the west leg, 0.6 of the width, holds the strip, the partition and the east channel,
+# and the height gave 56% utilization of the top's cells and macros over the L less the
+# partition's footprint, or more where the partition, its north channel and the least elbow band
+# needed it.
 source flow/floorplan_settings.tcl
 set margin $top_margin
 set core_width [expr {$top_sites * $site_width}]
 set core_height [expr {$top_rows * $row_height}]
 set least_height [expr {$margin + $elbow_least + $partition_height + $channel + $margin}]
-if {$core_height + 2 * $margin < $least_height || 0.6 * ($core_width + 2 * $margin) < $margin + $west_gap + $partition_width + $channel} {
-    error "floorplan: the die has no room for the partition and its channels"
+if {$core_height + 2 * $margin < $least_height || 0.6 * ($core_width + 2 * $margin) < $margin + $west_strip + $partition_width + $channel} {
+    error "floorplan: the fixed die has no room for the partition, its strip and its channels"
 }
 initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
@@ -105,8 +108,8 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $spacing
 }
 
-# Partition across the north end of the west leg, with the channels and elbow band round it
-set partition_x [expr {$margin + round($west_gap / $site_width) * $site_width}]
+# Partition at the north end of the west leg, with the strip, channels and elbow band round it
+set partition_x [expr {$margin + round($west_strip / $site_width) * $site_width}]
 set partition_y [expr {$margin + floor(($die_height - 2 * $margin - $channel - $partition_height) / $row_height) * $row_height}]
 if {$partition_x + $partition_width > $notch_x - $channel + 0.1 || $partition_y < $margin + $elbow_least - 0.3} {
     error "floorplan: the partition does not fit the west leg"
@@ -114,42 +117,39 @@ if {$partition_x + $partition_width > $notch_x - $channel + 0.1 || $partition_y 
 place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] -orientation R0
 $partition setPlacementStatus FIRM
 
-# Keep logic off a strip along the partition's south edge, where its pins are
-# The wires into its pins overflowed detailed routing when cells stood up to the edge.
+# Keep logic off a strip along the partition's west and south edges, where its pins are
+# The wires into about 1,700 pins there overflowed detailed routing when cells stood up to the edge.
 set halo 3.0
+create_blockage -soft -region [list [expr {$partition_x - $halo}] [expr {$partition_y - $halo}] $partition_x [expr {$partition_y + $partition_height}]]
 create_blockage -soft -region [list $partition_x [expr {$partition_y - $halo}] [expr {$partition_x + $partition_width}] $partition_y]
-puts [format "floorplan: partition at (%.3f, %.3f), elbow band %.1f um" $partition_x $partition_y [expr {$partition_y - $margin}]]
+puts [format "floorplan: partition at (%.3f, %.3f), elbow band %.1f um, west strip %.1f um" \
+    $partition_x $partition_y [expr {$partition_y - $margin}] [expr {$partition_x - $margin}]]
 
-# Keep logic out of the channel east of the partition
-# With the band full, placement spilled logic into the channels, and its wires to the band crossed
-# the partition on M6 and M7 alone and overflowed there.
-create_blockage -soft -region [list [expr {$partition_x + $partition_width}] $partition_y $notch_x [expr {$die_height - $margin}]]
-
-# Counter macros in four groups of four in the band's south-west corner
-# Group g holds macros 4g to 4g+3 in two rows of two, port pairs rising to the north like the
-# pins. Groups 0 and 1 stand one above the other by the west edge, and groups 2 and 3 likewise
-# east of them, with logic rows between the groups. Each macro is mirrored so its pins face
-# east, and a pin channel separates the two columns of a group. A channel as wide as the margin
-# stays free west of the macros: with them flush on the core's edge, wires from the west pins
-# that climb over the macros overflowed along their edges.
+# Counter macros in four groups of four along the west edge, from the south edge up
+# Group g holds macros 4g to 4g+3 in two rows of two, port pairs rising to the north like the pins.
+# Each is mirrored so its pins face east; a pin channel separates the two columns, and logic
+# rows separate the groups. The lower two groups stand in the elbow band, under the partition's
+# south-west corner, and the upper two beside its west edge. A channel as wide as the margin stays
+# free west of the macros: with them flush on the core's edge, wires from the west pins that climb
+# over the macros overflowed along their edges.
 set pin_channel 5.0
 set group_gap 8.0
-set group_width [expr {2 * $macro_width + $pin_channel}]
-set group_height [expr {2 * $macro_height + 1.08}]
 set west_column [expr {2 * $margin}]
-set macro_east [expr {$west_column + 2 * $group_width + $group_gap}]
-set macro_top [expr {$margin + 0.5 * $group_gap + 2 * $group_height + $group_gap}]
-if {$macro_east > $partition_x + $partition_width || $macro_top > $partition_y - $halo} {
-    error "floorplan: the counter macros do not fit the elbow band"
+set east_column [expr {$west_column + $macro_width + $pin_channel}]
+set group_height [expr {2 * $macro_height + 1.08}]
+set group_pitch [expr {$group_height + $group_gap}]
+set macro_top [expr {$margin + 4 * $group_pitch}]
+if {$east_column + $macro_width > $partition_x - 4.0 || $macro_top > $partition_y + $partition_height} {
+    error "floorplan: the counter macros do not fit the west strip"
 }
 foreach inst $macros {
     set index [lsearch $macros $inst]
     set group [expr {$index / 4}]
     set row [expr {($index % 4) / 2}]
-    set x [expr {$west_column + ($group / 2) * ($group_width + $group_gap) + ($index % 2) * ($macro_width + $pin_channel)}]
-    set y [expr {$margin + 0.5 * $group_gap + ($group % 2) * ($group_height + $group_gap) + $row * ($macro_height + 1.08)}]
+    set column [expr {$index % 2 ? $east_column : $west_column}]
+    set y [expr {$margin + 0.5 * $group_gap + $group * $group_pitch + $row * ($macro_height + 1.08)}]
     set y [expr {$margin + round(($y - $margin) / $row_height) * $row_height}]
-    set x [expr {$margin + round(($x - $margin) / $site_width) * $site_width}]
+    set x [expr {$margin + round(($column - $margin) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
     $inst setPlacementStatus FIRM
 }
@@ -180,14 +180,15 @@ proc field {bus index width} {
     return $bits
 }
 
-# West edge of the elbow band: requests beside grants, port 0 at the south
+# West edge, beside the macros: requests beside grants, port 0 at the south
+# Each port pair's pins face the macro that holds its counts.
 set west {}
 for {set port 0} {$port < 32} {incr port} {
     lappend west {*}[field req_valid $port 1] {*}[field req_dest $port 5] {*}[field req_parity $port 1]
     lappend west {*}[field gnt_valid $port 1] {*}[field gnt_port $port 5] {*}[field gnt_parity $port 1]
     if {$port == 15} { lappend west gnt_ready }
 }
-place_edge west $margin [expr {$partition_y - $margin}] $west
+place_edge west $margin $macro_top $west
 
 # South edge: crossbar configuration in output order, with the strobe, clock and reset
 set south {}
