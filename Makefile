@@ -203,6 +203,31 @@ function-xbar_sched: $(MACRO_POWER_LIB)
 function-merge_engine:
 	signoff run signoff/merge_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-merge_engine
 
+# The same checks split into three runs a level, for CI. One run builds its benches one at a
+# time, and each build spends about half an hour on one core in the bench's state comparison, so
+# the bench, coverage and mutant builds go side by side in runs of their own.
+# $(call function_part,level,checks,jobs,folder)
+function_part = @echo "function: $(1) $(4) started at $$(date +%T)"; \
+	signoff run signoff/$(1).toml --only $(2) -j $(3) --out build/signoff/function-$(1)-$(4); \
+	status=$$?; echo "function: $(1) $(4) ended at $$(date +%T)"; exit $$status
+BENCH_CHECKS = lock,design,bench
+TOP_MUTANT_JOBS ?= 2
+PARTITION_MUTANT_JOBS ?= 1
+FUNCTION_PARTS = $(foreach part,mutants coverage bench,$(foreach level,xbar_sched merge_engine,function-$(level)-$(part)))
+
+function-xbar_sched-mutants: $(MACRO_POWER_LIB)
+	$(call function_part,xbar_sched,mutants,$(TOP_MUTANT_JOBS),mutants)
+function-xbar_sched-coverage: $(MACRO_POWER_LIB)
+	$(call function_part,xbar_sched,coverage,1,coverage)
+function-xbar_sched-bench: $(MACRO_POWER_LIB)
+	$(call function_part,xbar_sched,$(BENCH_CHECKS),1,bench)
+function-merge_engine-mutants:
+	$(call function_part,merge_engine,mutants,$(PARTITION_MUTANT_JOBS),mutants)
+function-merge_engine-coverage:
+	$(call function_part,merge_engine,coverage,1,coverage)
+function-merge_engine-bench:
+	$(call function_part,merge_engine,$(BENCH_CHECKS),1,bench)
+
 # Own tests: the reference model, and the partition at its ports
 model-check:
 	tests/run_model_check.sh verilator
@@ -218,14 +243,16 @@ flow-checks:
 	$(MAKE) THREADS=8 route
 	$(MAKE) -k THREADS=8 check-floorplan early check-route equiv scan-shift check-targets
 
-# Continuous integration: three streams side by side, within 15 cores
+# Continuous integration: seven streams side by side, the mutant runs first, within 15 cores.
+# The flow takes 8 threads and the six sign-off runs 7 jobs, the top's mutant runs two of them.
 ci:
-	$(MAKE) -k -j 3 SIGNOFF_JOBS=3 function-xbar_sched function-merge_engine own-checks
+	$(MAKE) -k -j 7 $(FUNCTION_PARTS) own-checks
 
 own-checks: flow-checks
 	$(MAKE) model-check partition-test x-check
 
-.PHONY: function-xbar_sched function-merge_engine model-check partition-test flow-checks ci own-checks check-route
+.PHONY: function-xbar_sched function-merge_engine $(FUNCTION_PARTS) model-check partition-test flow-checks ci \
+	own-checks check-route
 
 # The ECO revision: the threshold rule patch applied to a copy of this working tree
 ECO_SRC ?= build/eco/src
