@@ -484,27 +484,48 @@ macros                         16 x 6.08 um x 16.8 um = 1,634 um2
 Outline
 -------
 
-The RTL is frozen, and with it the outline. Both outlines were sized for
-56% utilization from the synthesis of the frozen RTL and are now fixed in
-``flow/floorplan_settings.tcl`` in sites and rows, so that any later
-synthesis keeps them. Coordinates are in um from the die's south-west
-corner.
+The RTL is frozen, and with it the outline. Coordinates are in um from the
+die's south-west corner.
 
 ============================== ============================================================
 item                           value
 ============================== ============================================================
-top die                        299.592 x 278.370 (0 to 299.592, 0 to 278.370)
+top die                        299.592 x 278.370 (0 to 299.592, 0 to 278.370), 83,397 um2
 top core                       2.160 to 297.432 by 2.160 to 276.210 (5,468 sites by
                                1,015 rows)
 notch                          from (179.766, 111.240) to the die's north-east corner, with
                                no cells, wires or grid
 partition outline              124.578 x 186.030, core 1.080 inside it (2,267 sites by 681
-                               rows)
+                               rows), 56% of its core at the floorplan
 partition position             south-west corner at (47.184, 82.080), orientation N
 west strip, elbow band         45.0 um west of the partition, 79.9 um under it
 ============================== ============================================================
 
-The L's core less the partition's footprint holds the top's cells and
-macros at 35.1% at the floorplan (run f3), below the planned 56%, because the
-partition, its north channel and the elbow band set the die's height (see
-the floorplan section above and the runs).
+Both levels' cells, taps and macros (26,130 um2 from the synthesis of the
+frozen RTL) fill 41% of the L at the floorplan. The specification starts
+the outline at 56%, which is a bounding box of at most 63,600 um2 for this
+L. The die is larger because the top's logic routes only when it lies in
+one region round a partition that holds half of the cells, and no layout at
+the smaller box did so. Three outlines at 251.964 x 251.910 um (63,472 um2)
+were laid out after the freeze, each to global routing or beyond:
+
+* The partition at 66% of its core in the west leg, with the strip west of
+  it narrowed to the macro columns. The counter macros then stood up to
+  170 um from their logic in the elbow band, the top missed by 46 ps after
+  repair, and the channel at the partition's south-east corner, where the
+  INC and DEC bundles of inputs 16 to 31 enter, overflowed by 14,716
+  tracks.
+* The partition across the north end of the west leg, with every signal
+  pin on its south edge and the macros in the band's south-west corner.
+  The band then ran at 62% after placement, logic spilled into the
+  channels round the partition, and their wires overflowed over it by
+  18,455 tracks.
+* As the second, with the partition at 66% so that the band is 97 um tall,
+  the channel east of the partition kept free of logic, and placement's
+  buffering left until cells had nearly settled. Global routing overflowed
+  by 7 tracks, but after repair by 15,639, and detailed routing still had
+  124,613 violations at its third iteration.
+
+The outline above, declared at fe09e70, therefore stays. Its figures and
+the three attempts are in the run records, and the die area stays open
+against the specification's 56%.
