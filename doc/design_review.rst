@@ -1,10 +1,11 @@
 Design review
 =============
 
-Each finding below was raised against the architecture plan before the
-RTL was written, with the case that fails. The first group came from the
-review of the plan, the second from the review of the two-level split, and
-the third from a later reading of the plan and the requirements. The last
+The findings below were raised against the architecture plan, the first
+three groups before the RTL was written, each with the case that fails. The first group came from the
+review of the plan, the second from the review of the two-level split, the
+third from a later reading of the plan and the requirements, and the last
+from the review of the outline kept after the die area goal. The last
 column names the test or run that covers the finding. Where that test has
 not run yet, the column says so.
 
@@ -232,7 +233,93 @@ Later reading of the plan
      - high
      - The partition moves to the north end of the west leg with an 80 um
        band under it, and its signals end at M5 so that the top crosses it
-       on M6 and M7. This change of the plan's floorplan has not had an
-       independent review.
+       on M6 and M7. The change was reviewed with the outline (R24 to
+       R31).
      - ``runs/floorplan_second_pass.rst`` (top placed at -1.3 ps, no
        overflow)
+
+Review of the outline
+---------------------
+
+After three outlines at the die area goal failed to route, the plan's
+Floorplan, Sizes and margins, and Outline sections, as they now stand, were
+reviewed by a reviewer who had no part in them and had only those sections
+and the requirements. The reviewer recomputed the areas, channels, pin room
+and wire lengths. Cases that found nothing wrong: the site and row counts
+and the partition's alignment to the top's rows, the strip, band and
+channel widths, the notch's height and blockages, the stage budget, the
+slot loop and request-to-grant cycle counts, the crossbar output and grant
+pin budgets against their wire lengths, the pins per edge on the west die
+edge and the partition's west and south edges, and the IR share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The kept die is 83,397 um2 against 63,600 um2 at 56%, and the three
+       attempts all used one box. No box between the two, no flat layout
+       and no completed route of the third attempt was tried.
+     - high
+     - None yet: the die area stays open in ``signoff/pending`` with its
+       best figure. The kept outline's figures are in the run records.
+     - Attempts A, B and C (``runs/outline_attempts.rst``), run f4. Not
+       run: intermediate boxes, a flat layout
+   * - R25
+     - The foot of the partition's east edge, 29 um below the notch,
+       cannot hold the INC and DEC bundles of inputs 16 to 31 on M4, and
+       above it the edge faces the 8 um channel, where attempt A
+       overflowed by 14,716 tracks.
+     - high
+     - None in this outline. The bundles' 496 pins span the east edge's
+       lower 84 um, 55 um of which face the channel.
+     - Run f4: the corner routes with no router violations (216 tracks of
+       overflow before the router's last passes)
+   * - R26
+     - The slot loop's S and S^-1 leave the partition's south edge and
+       east foot, up to 366 um from the north-west counter macros that
+       they address.
+     - medium
+     - None in the plan. Flat timing covers the loop across both levels.
+     - Flat timing of run f4 at SS and FF (``make flat-timing``)
+   * - R27
+     - The partition stops at M5, two layers under the top's M7, while it
+       holds the wire-bound cycle resolution.
+     - medium
+     - The partition's own limit ends its signals at M6, with M7 for its
+       supply pins, so M5 is one layer below that limit; M6 and M7 are
+       left to the top's wires over it. Not changed.
+     - Partition routes at 62% with no violations (run f4). Not run: the
+       partition on M2 to M6
+   * - R28
+     - The partition's origin (47.184, 82.080) is off the M3, M6 and M7
+       track grids, so its pins may sit off the top's tracks.
+     - medium
+     - Not changed; the router reaches every pin.
+     - Run f4: no router violations; sign-off's DRC and LVS of the top
+   * - R29
+     - The counter macro's read time of 240 ps is its typical view with a
+       10% derate; at the slow corner it may be 1.3 to 1.5 times typical.
+     - medium
+     - None: the kit's macro has a typical view only, and sign-off's
+       derate is the specification's. Listed as a weakness in the README.
+     - Not run: flat timing with the read time at 1.3 and 1.5 times
+   * - R30
+     - The 3 um keep-out along the partition's pins covers its west and
+       south edges, not the foot of its east edge, which has pins too.
+     - low
+     - Not changed.
+     - Run f4: no router violations
+   * - R31
+     - The notch is 119.826 um wide against 0.4 W = 119.837 um, 11 nm
+       short, and the plan gives utilization over the die's L (41%) where
+       the floorplan check uses the core (42.5%).
+     - low
+     - The notch's edge is on the site grid next to 0.4 W, and is kept.
+       Both utilization figures are named with their base.
+     - ``make check-floorplan`` (run f4)

@@ -27,6 +27,15 @@ f1   xbar_sched   GDS            -0.2    -0.0004   +10.1    2407   1         299
 f2   merge_engine GDS            +6.6    0.0       +12.1    0      0         124.6 x 186.0             ``second_full_pass.rst``
 f2   xbar_sched   GDS            +22.6   0.0       +10.1    757    0         299.6 x 278.4             ``second_full_pass.rst``
 f3   xbar_sched   GDS            +27.0   0.0       +10.2    131    0         299.6 x 278.4             ``second_full_pass.rst``
+a1   merge_engine GDS            +18.3   0.0       +10.3    0      0         117.0 x 169.3             ``outline_attempts.rst``
+a1   xbar_sched   global route   -46.1   -0.572    +10.1    14716  not run   252.0 x 251.9             ``outline_attempts.rst``
+b1   merge_engine GDS            +10.4   0.0       +12.4    0      0         138.2 x 154.4             ``outline_attempts.rst``
+b1   xbar_sched   global route   -632.8  -131.4    not run  18455  not run   252.0 x 251.9             ``outline_attempts.rst``
+c1   xbar_sched   placement      failed  failed    not run  none   not run   252.0 x 251.9             ``outline_attempts.rst``
+c2   merge_engine GDS            +11.7   0.0       +12.2    0      0         138.2 x 142.6             ``outline_attempts.rst``
+c2   xbar_sched   detailed route +9.3    0.0       +10.1    15639  124613    252.0 x 251.9             ``outline_attempts.rst``
+f4   merge_engine GDS            +20.0   0.0       +12.4    0      0         124.6 x 186.0             ``outline_attempts.rst``
+f4   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``outline_attempts.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run h1 is a clean rebuild of both levels from commit 348f77a with the
@@ -40,4 +49,8 @@ yet. On global routes without repair C1 read -21.4 ps in the partition
 and -140.4 ps in the top.
 
 Runs f2 and f3 are ``make THREADS=8 route`` at commits 4c040c5 and 9a93ba1.
+Runs a1, b1 and c2 are the outline attempts at commits 676058b, 7973028 and
+50360de (c2's top was stopped in detailed routing, and its WNS and hold are
+those of the repair on global routes). Run f4 is ``make THREADS=8 route`` at
+commit 1c9f1c1, the outline of run f3 with every port's buffer kept.
 Run f3 changed only the top, and its partition is that of run f2.
