@@ -239,17 +239,23 @@ partition-test:
 
 # The flow at full size through detailed routing, with the floorplan, early sign-off, routed
 # layout, equivalence, scan and target checks on its results
+# The checks share the flow's 8 threads in two lanes: the routed layout check runs on one thread
+# for most of the stream, and the others follow each other beside it.
+FLOW_CHECKS = check-route check-floorplan early equiv scan-shift check-targets
+OWN_TESTS = model-check partition-test x-check
 flow-checks:
 	$(MAKE) THREADS=8 route
-	$(MAKE) -k THREADS=8 check-floorplan early check-route equiv scan-shift check-targets
+	$(MAKE) -k -j 2 THREADS=8 $(FLOW_CHECKS)
 
 # Continuous integration: seven streams side by side, the mutant runs first, within 15 cores.
 # The flow takes 8 threads and the six sign-off runs 7 jobs, the top's mutant runs two of them.
 ci:
 	$(MAKE) -k -j 7 $(FUNCTION_PARTS) own-checks
 
-own-checks: flow-checks
-	$(MAKE) model-check partition-test x-check
+# The own tests need no layout and join the second lane
+own-checks:
+	$(MAKE) THREADS=8 route
+	$(MAKE) -k -j 2 THREADS=8 $(FLOW_CHECKS) $(OWN_TESTS)
 
 .PHONY: function-xbar_sched function-merge_engine $(FUNCTION_PARTS) model-check partition-test flow-checks ci \
 	own-checks check-route
