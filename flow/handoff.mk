@@ -1,0 +1,65 @@
+# Hand-off views of both revisions
+
+# The folders follow the stages of both levels and of the ECO, so include this file after eco.mk
+# and flat_timing.mk in the Makefile. Each key takes the stage folders' names alone, as the ECO's
+# do, so the routed levels may also be read from another build folder (TOP_FINAL, ME_FINAL and
+# ME_VIEWS given on the command line, with make -o on their targets).
+HANDOFF = build/handoff
+HANDOFF_INPUTS = flow/write_views.tcl flow/asap7.tcl constraints/xbar_sched_func.sdc constraints/xbar_sched_shift.sdc
+HANDOFF_PARTITION := $(HANDOFF)/merge_engine-$(call key,$(notdir $(ME_FINAL) $(ME_VIEWS)),$(HANDOFF_INPUTS))
+HANDOFF_BASE := $(HANDOFF)/base-$(call key,$(notdir $(TOP_FINAL) $(HANDOFF_PARTITION)),$(HANDOFF_INPUTS))
+HANDOFF_ECO := $(HANDOFF)/eco-$(call key,$(notdir $(ECO_LAYOUT) $(HANDOFF_PARTITION)),$(HANDOFF_INPUTS))
+
+.PHONY: handoff handoff-base handoff-eco
+
+# Partition views: the abstract and timing views the top was built with, and parasitics per corner
+$(HANDOFF_PARTITION)/manifest.txt: $(ME_FINAL)/final.gds $(ME_VIEWS)/merge_engine.lef
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	for corner in SS TT FF; do \
+	  $(call layout,flow/write_views.tcl,$(@D)/logs/views_$$corner.log,LEVEL=merge_engine IN=$(ME_FINAL) OUT=$(@D) VIEWS=spef CORNER=$$corner) \
+	    || { tail -n 3 $(@D)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ME_FINAL)/final.gds $(@D)/merge_engine.gds
+	cp $(ME_FINAL)/final.v $(@D)/merge_engine.v
+	cp $(ME_VIEWS)/merge_engine.lef $(ME_VIEWS)/merge_engine_ss.lib $(ME_VIEWS)/merge_engine_tt.lib $(ME_VIEWS)/merge_engine_ff.lib $(@D)
+	(echo "merge_engine from $(ME_FINAL), views from $(ME_VIEWS)"; cd $(@D) && sha256sum merge_engine*) > $@.part
+	mv $@.part $@
+
+# Top views of one revision from its routed folder, with the partition's beside them
+# The timing model and parasitics take one session a corner, so each model has its own corner's
+# arcs; the constraints of each mode are written on the slow corner's parasitics.
+# $(call write_top_views,routed folder,revision)
+define write_top_views
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	$(call layout,flow/write_views.tcl,$(@D)/logs/views_SS.log,LEVEL=xbar_sched IN=$(1) OUT=$(@D) VIEWS="abstract spef liberty" \
+	  SDC=constraints/xbar_sched_func.sdc CORNER=SS $(TOP_BLOCKS)) || { tail -n 3 $(@D)/logs/views_SS.log; exit 1; }
+	for corner in TT FF; do \
+	  $(call layout,flow/write_views.tcl,$(@D)/logs/views_$$corner.log,LEVEL=xbar_sched IN=$(1) OUT=$(@D) VIEWS="spef liberty" \
+	    SDC=constraints/xbar_sched_func.sdc CORNER=$$corner $(TOP_BLOCKS)) || { tail -n 3 $(@D)/logs/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  $(call layout,flow/write_views.tcl,$(@D)/logs/sdc_$$mode.log,LEVEL=xbar_sched IN=$(1) OUT=$(@D) VIEWS=sdc \
+	    SDC=constraints/xbar_sched_$$mode.sdc SPEF=$(@D)/xbar_sched_ss.spef CORNER=SS $(TOP_BLOCKS)) || { tail -n 3 $(@D)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(1)/final.gds $(@D)/xbar_sched.gds
+	cp $(1)/final.v $(@D)/xbar_sched.v
+	cp $(HANDOFF_PARTITION)/merge_engine* $(@D)
+	(echo "$(2) revision: xbar_sched from $(1), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	  head -n 1 $(HANDOFF_PARTITION)/manifest.txt; cd $(@D) && sha256sum xbar_sched* merge_engine*) > $@.part
+	mv $@.part $@
+	@echo "handoff: $(2) revision in $(@D)"
+endef
+
+$(HANDOFF_BASE)/manifest.txt: $(TOP_FINAL)/final.gds $(HANDOFF_PARTITION)/manifest.txt
+	$(call write_top_views,$(TOP_FINAL),base)
+
+$(HANDOFF_ECO)/manifest.txt: $(ECO_LAYOUT)/final.gds $(HANDOFF_PARTITION)/manifest.txt
+	$(call write_top_views,$(ECO_LAYOUT),ECO)
+
+handoff-base: route views-merge_engine $(HANDOFF_BASE)/manifest.txt
+	ln -sfn $(notdir $(HANDOFF_BASE)) $(HANDOFF)/base
+handoff-eco: eco-layout $(HANDOFF_ECO)/manifest.txt
+	ln -sfn $(notdir $(HANDOFF_ECO)) $(HANDOFF)/eco
+handoff: handoff-base handoff-eco
