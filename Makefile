@@ -273,5 +273,5 @@ include eco/eco.mk
 # Flat timing, after the stage folders it names
 include flow/flat_timing.mk
 
-# Hand-off views of both revisions, after the ECO and flat timing folders
+# Hand-off views and sign-off of both revisions, after the ECO and flat timing folders
 include flow/handoff.mk

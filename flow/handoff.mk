@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views and sign-off of both revisions
 
 # The folders follow the stages of both levels and of the ECO, so include this file after eco.mk
 # and flat_timing.mk in the Makefile. Each key takes the stage folders' names alone, as the ECO's
@@ -10,7 +10,7 @@ HANDOFF_PARTITION := $(HANDOFF)/merge_engine-$(call key,$(notdir $(ME_FINAL) $(M
 HANDOFF_BASE := $(HANDOFF)/base-$(call key,$(notdir $(TOP_FINAL) $(HANDOFF_PARTITION)),$(HANDOFF_INPUTS))
 HANDOFF_ECO := $(HANDOFF)/eco-$(call key,$(notdir $(ECO_LAYOUT) $(HANDOFF_PARTITION)),$(HANDOFF_INPUTS))
 
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco signoff signoff-build signoff-own signoff-levels power-sources-check
 
 # Partition views: the abstract and timing views the top was built with, and parasitics per corner
 $(HANDOFF_PARTITION)/manifest.txt: $(ME_FINAL)/final.gds $(ME_VIEWS)/merge_engine.lef
@@ -63,3 +63,41 @@ handoff-base: route views-merge_engine $(HANDOFF_BASE)/manifest.txt
 handoff-eco: eco-layout $(HANDOFF_ECO)/manifest.txt
 	ln -sfn $(notdir $(HANDOFF_ECO)) $(HANDOFF)/eco
 handoff: handoff-base handoff-eco
+
+# Sign-off of every level and revision, from a clean checkout
+# Each level runs whole, one at a time and the partition first, since the top's levels check reads
+# the partition's run in build/signoff/merge_engine. Only SIGNOFF PASS passes here: an OPEN verdict,
+# whose misses are all pending, still leaves the design unsigned.
+SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_LEVELS = merge_engine:signoff/merge_engine.toml xbar_sched:signoff/xbar_sched.toml xbar_sched-eco:signoff/xbar_sched_eco.toml
+
+signoff:
+	@git diff --quiet HEAD -- || { echo "signoff: FAIL (tracked files differ from commit $$(git rev-parse --short HEAD))"; exit 1; }
+	$(MAKE) THREADS=8 signoff-build
+	$(MAKE) -k THREADS=8 signoff-own signoff-levels
+
+# Every level to GDS, the partition's views, the counter macro's power view and the ECO
+signoff-build: route views-merge_engine macro-power-view eco-layout eco-synth eco-design
+
+# The project's own checks of both revisions
+signoff-own: power-sources-check check-floorplan check-targets scan-shift x-check flat-timing eco-scan-shift eco-check-targets
+
+# The committed feed points must be those of this floorplan
+power-sources-check: floorplan-xbar_sched
+	mkdir -p build/signoff
+	python3 flow/bump_sources.py $(TOP)/floorplan.def > build/signoff/xbar_sched.power.toml
+	cmp signoff/xbar_sched.power.toml build/signoff/xbar_sched.power.toml \
+	  || { echo "power sources: FAIL (signoff/xbar_sched.power.toml is not that of $(TOP)/floorplan.def; run make power-sources)"; exit 1; }
+
+signoff-levels: macro-power-view
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  name=$${level%%:*}; config=$${level#*:}; \
+	  echo "signoff: $$config into build/signoff/$$name"; \
+	  mkdir -p build/signoff; \
+	  signoff run $$config --record -j $(SIGNOFF_RUN_JOBS) --out build/signoff/$$name 2>&1 | tee build/signoff/$$name.log; \
+	  verdict=$$(grep "^SIGNOFF " build/signoff/$$name.log | tail -n 1); \
+	  echo "signoff: $$name: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
