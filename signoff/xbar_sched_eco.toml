@@ -4,10 +4,12 @@ name = "xbar_sched-eco"
 design = "build/eco/design.json"
 patience = 3
 
-# The ECO's layout and the base database it started from; a placed trial sets both
+# The ECO's layout, the base database it started from and the base partition's views; a placed
+# trial sets the first two, and a base built in another folder the last two
 [vars]
 eco = "build/eco/xbar_sched"
 start = "build/xbar_sched/final"
+partition = "build/merge_engine"
 
 [files]
 synth = "build/eco/xbar_sched/synth.v"
@@ -30,9 +32,9 @@ lib = "build/views/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "merge_engine"
-lef = "build/merge_engine/merge_engine.lef"
-gds = "build/merge_engine/final.gds"
-lib = { slow = "build/merge_engine/merge_engine_ss.lib", typical = "build/merge_engine/merge_engine_tt.lib", fast = "build/merge_engine/merge_engine_ff.lib" }
+lef = "$partition/merge_engine.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/merge_engine_ss.lib", typical = "$partition/merge_engine_tt.lib", fast = "$partition/merge_engine_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -109,10 +111,23 @@ value = "cells_moved / synth_cells"
 max = 0.02
 
 # The ECO changes logic at the top alone, on the base's clock tree, pins and placement
-# Synthesis names the first low tie, and layout names the two it splits off after the partition;
-# a new synthesis gives the first another name.
+# Each exception is one change that the ECO layout's log names (eco: added, eco: removed). The 21
+# other added cells and the new and removed nets change nothing kept here, so they count in the
+# figures alone.
 [frozen]
 start = "$start.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_config_regs.control_threshold*", "u_req_rx.slot_threshold*", "_172274_", "u_merge_*"]
+except = [
+    # Threshold flops, added as sinks of CONTROL's gated clock leaf
+    "u_config_regs.control_threshold[0]$_DFF_P_",
+    "u_config_regs.control_threshold[1]$_DFF_P_",
+    # Slot copies of the threshold code, added as sinks of the slot configuration's gated clock leaf
+    "u_req_rx.slot_threshold[0]$_DFF_P_",
+    "u_req_rx.slot_threshold[1]$_DFF_P_",
+    # Low ties of u_merge/sum_threshold[2:0], removed because the threshold decode drives those pins;
+    # the first is from synthesis, the other two were split off by placement
+    "_172274_",
+    "u_merge_36123",
+    "u_merge_36124",
+]
 reason = "the four threshold flops join the gated clock leaves of CONTROL and of the slot's copy of the configuration, and the three low ties that held the partition's sum_threshold pins are removed, since the decode of the threshold now drives those pins"
