@@ -203,30 +203,27 @@ function-xbar_sched: $(MACRO_POWER_LIB)
 function-merge_engine:
 	signoff run signoff/merge_engine.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-merge_engine
 
-# The same checks split into three runs a level, for CI. One run builds its benches one at a
-# time, and each build spends about half an hour on one core in the bench's state comparison, so
-# the bench, coverage and mutant builds go side by side in runs of their own.
+# The same checks split into two runs a level, for CI. One run builds its benches one at a time,
+# and each build spends about half an hour and 6 GB on one core in the bench's state comparison,
+# so the mutant build goes beside the bench and coverage builds in a run of its own. Six builds
+# at once would need about 40 GB beside the flow, so the bench and coverage builds stay together.
 # $(call function_part,level,checks,jobs,folder)
 function_part = @echo "function: $(1) $(4) started at $$(date +%T)"; \
 	signoff run signoff/$(1).toml --only $(2) -j $(3) --out build/signoff/function-$(1)-$(4); \
 	status=$$?; echo "function: $(1) $(4) ended at $$(date +%T)"; exit $$status
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage
 TOP_MUTANT_JOBS ?= 2
 PARTITION_MUTANT_JOBS ?= 1
-FUNCTION_PARTS = $(foreach part,mutants coverage bench,$(foreach level,xbar_sched merge_engine,function-$(level)-$(part)))
+FUNCTION_PARTS = $(foreach part,bench mutants,$(foreach level,xbar_sched merge_engine,function-$(level)-$(part)))
 
+function-xbar_sched-bench: $(MACRO_POWER_LIB)
+	$(call function_part,xbar_sched,$(BENCH_CHECKS),2,bench)
+function-merge_engine-bench:
+	$(call function_part,merge_engine,$(BENCH_CHECKS),2,bench)
 function-xbar_sched-mutants: $(MACRO_POWER_LIB)
 	$(call function_part,xbar_sched,mutants,$(TOP_MUTANT_JOBS),mutants)
-function-xbar_sched-coverage: $(MACRO_POWER_LIB)
-	$(call function_part,xbar_sched,coverage,1,coverage)
-function-xbar_sched-bench: $(MACRO_POWER_LIB)
-	$(call function_part,xbar_sched,$(BENCH_CHECKS),1,bench)
 function-merge_engine-mutants:
 	$(call function_part,merge_engine,mutants,$(PARTITION_MUTANT_JOBS),mutants)
-function-merge_engine-coverage:
-	$(call function_part,merge_engine,coverage,1,coverage)
-function-merge_engine-bench:
-	$(call function_part,merge_engine,$(BENCH_CHECKS),1,bench)
 
 # Own tests: the reference model, and the partition at its ports
 model-check:
@@ -239,23 +236,25 @@ partition-test:
 
 # The flow at full size through detailed routing, with the floorplan, early sign-off, routed
 # layout, equivalence, scan and target checks on its results
-# The checks share the flow's 8 threads in two lanes: the routed layout check runs on one thread
-# for most of the stream, and the others follow each other beside it.
-FLOW_CHECKS = check-route check-floorplan early equiv scan-shift check-targets
+# The checks share the flow's 8 threads in three lanes. The routed layout and target checks run
+# on one thread each for about 20 minutes, so they start first, and the others follow each other
+# in the third lane, where equivalence and the scan shift take 4 threads.
+FLOW_CHECKS = check-route check-targets equiv scan-shift check-floorplan early
 OWN_TESTS = model-check partition-test x-check
 flow-checks:
 	$(MAKE) THREADS=8 route
-	$(MAKE) -k -j 2 THREADS=8 $(FLOW_CHECKS)
+	$(MAKE) -k -j 3 THREADS=8 $(FLOW_CHECKS)
 
-# Continuous integration: seven streams side by side, the mutant runs first, within 15 cores.
-# The flow takes 8 threads and the six sign-off runs 7 jobs, the top's mutant runs two of them.
+# Continuous integration: five streams side by side, within 15 cores. The bench and coverage
+# runs, with two builds each, are the longest and start first. The flow takes 8 threads and the
+# four sign-off runs 7 jobs.
 ci:
-	$(MAKE) -k -j 7 $(FUNCTION_PARTS) own-checks
+	$(MAKE) -k -j 5 $(FUNCTION_PARTS) own-checks
 
-# The own tests need no layout and join the second lane
+# The own tests need no layout and join the third lane
 own-checks:
 	$(MAKE) THREADS=8 route
-	$(MAKE) -k -j 2 THREADS=8 $(FLOW_CHECKS) $(OWN_TESTS)
+	$(MAKE) -k -j 3 THREADS=8 $(FLOW_CHECKS) $(OWN_TESTS)
 
 .PHONY: function-xbar_sched function-merge_engine $(FUNCTION_PARTS) model-check partition-test flow-checks ci \
 	own-checks check-route
