@@ -36,6 +36,8 @@ c2   merge_engine GDS            +11.7   0.0       +12.2    0      0         138
 c2   xbar_sched   detailed route +9.3    0.0       +10.1    15639  124613    252.0 x 251.9             ``outline_attempts.rst``
 f4   merge_engine GDS            +20.0   0.0       +12.4    0      0         124.6 x 186.0             ``outline_attempts.rst``
 f4   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``outline_attempts.rst``
+C6   merge_engine GDS            +20.0   0.0       +12.4    0      0         124.6 x 186.0             ``ci_time.rst``
+C6   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run h1 is a clean rebuild of both levels from commit 348f77a with the
@@ -54,3 +56,6 @@ Runs a1, b1 and c2 are the outline attempts at commits 676058b, 7973028 and
 those of the repair on global routes). Run f4 is ``make THREADS=8 route`` at
 commit 1c9f1c1, the outline of run f3 with every port's buffer kept.
 Run f3 changed only the top, and its partition is that of run f2.
+
+Run C6 times CI's streams one by one in a clean clone of commit e2e9bf4,
+with the flow at 4 threads. Its layouts give the figures of run f4.
