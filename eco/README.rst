@@ -12,10 +12,13 @@ where m is 0, 1, 2 or 4 cells, chosen by a new 2-bit field of ``CONTROL``.
 A cycle of equal weights therefore keeps S under every setting, and no
 setting reproduces the base revision.
 
+The ECO revision also reads 1 in a revision field of ``ID``, where the
+base reads 0, so that software can tell the two apart.
+
 The frozen design in ``rtl/``, ``model/``, ``tb/`` and ``doc/`` stays as it
-is. The ECO revision is the patch ``rule_threshold.patch``, applied to a
-copy of the repository, and the layout script ``eco_layout.tcl``, applied
-to the top's database.
+is. The ECO revision is two patches, ``rule_threshold.patch`` and then
+``revision_field.patch``, applied to a copy of the repository, and the
+layout script ``eco_layout.tcl``, applied to the top's database.
 
 Register field
 --------------
@@ -36,6 +39,30 @@ code  m (cells) t (cells) A' edges win a cycle when W_A - W_S is
 Codes 0 and 1 behave alike because counts are whole numbers. The code that
 a slot uses is captured in its c0 with the other ``CONTROL`` fields, so a
 ring write never changes the threshold of a slot in flight.
+
+Revision field
+--------------
+
+Bits 15:8 of ``ID`` (address 0x0000) hold the revision. The frozen base
+already reads 0 there, since its ``ID`` is 0x5C4D0001, so the base needs no
+change to read revision 0. The ECO revision reads 1, which makes its ``ID``
+0x5C4D0101. The other bits of ``ID`` keep their values.
+
+===== ================ ============
+bits  field            value
+===== ================ ============
+31:16 block code       0x5C4D
+15:8  revision         0 base, 1 ECO
+7:0   block code, low  0x01
+===== ================ ============
+
+A value of 1 sets bit 8 alone, so the layout changes only the input of
+``transfer_read_data[8]``. An ID read loads the read data as a ``CONTROL``
+read does, with address bit 0 low, and the terms of the address decode
+that the ``CONTROL`` readback adds are shared. The field therefore costs
+three cells and no register (table of the layout script below). A wider
+field or a value with more bits set would add one AO21 for each further
+bit.
 
 Why the partition is not changed
 --------------------------------
@@ -62,27 +89,33 @@ readback of bits 5:4              ``config_regs``  the field in ``CONTROL`` read
                                                    the other fields
 decode                            ``xbar_sched``   t one-hot, bits for 1, 2 and 4
                                                    cells, onto ``u_merge/sum_threshold``
+``ID`` revision, bit 8            ``config_regs``  ``REVISION`` = 1 in ``ID_VALUE``
 ================================= ================ ==================================
 
-The patch also changes the plan and the interface page, the reference
+The threshold patch also changes the plan and the interface page, the reference
 model (whose merge uses the threshold rule unless it is told to use the
 base rule), the model's self-check, the top-level testbench and
-``design.json``. The testbench carries the code in every slot's
+``design.json``. The revision patch changes ``config_regs``, the register
+table of the interface page and the testbench's ``ID_VALUE``. The testbench carries the code in every slot's
 configuration to the model, reads the field back, and has a new run,
 ``threshold``. That run writes each code twice under uniform traffic, with
 each write's header at another slot phase, and fails unless every code met
 at least 10 cycles each with W_A - W_S = 0, t - 1, t and t + 1 (counting
 only cycles with some unequal weights). It also holds every decision of the
 model to W_A - W_S >= t. The ``ring_phase`` run now changes the code with
-every ``CONTROL`` write.
+every ``CONTROL`` write. The ``ports`` run reads ``ID`` at reset and after
+a write against 0x5C4D0101, and checks bits 15:8 on their own first, so a
+wrong revision fails as ``ID revision field``.
 
-Applying the patch
-------------------
+Applying the patches
+--------------------
 
 ``make eco-src`` writes the ECO revision into ``build/eco/src``. It runs
 ``eco/apply.sh``, which copies the tracked and new files of the working
-tree (never ``build/``), checks every hunk of the patch and applies it. The
-script fails when the folder is not empty, and when any hunk does not
+tree (never ``build/``), checks every hunk of both patches and applies
+them in order. The revision patch changes lines that the threshold patch
+wrote, so the series is checked on a scratch copy of the files it touches.
+The script fails when the folder is not empty, and when any hunk does not
 apply it fails before it changes a file of the copy.
 
 In the copy you run the usual tests. The partition test must get ``eco``
@@ -145,7 +178,11 @@ BUFx4                               2    drive from the slot copy to the partiti
 INVx1, NOR2x1, NOR2x1               3    decode of t (bit 0 is the buffered copy itself)
 AND5x1 (4), AND4x1, NOR3x1, INVx1   7    select of a ``CONTROL`` read as it loads
 AO21x1                              2    bits 5:4 merged into the read data
+NOR2x1, AND5x1                      2    select of an ``ID`` read, sharing the address terms
+AO21x1                              1    the revision bit merged into ``transfer_read_data[8]``
 =================================== ==== ====================================================
+
+That is 25 cells added, and 3 ties removed.
 
 Running the ECO
 ---------------
@@ -153,21 +190,26 @@ Running the ECO
 ``eco/eco.mk`` holds the targets. The Makefile must include it after the
 top's stages, whose folders it starts from.
 
-================ ===========================================================================
-target           result
-================ ===========================================================================
-``eco-src``      the patched copy in ``build/eco/src``
-``eco-design``   ``build/eco/design.json``, the copy's design description for sign-off
-``eco-synth``    the patched RTL synthesized, ``build/eco/xbar_sched/synth.v``
-``eco-placed``   the ECO on the placed top, ``build/eco/xbar_sched/placed/``
-``eco-layout``   the ECO on the routed top, ``build/eco/xbar_sched/final.{odb,def,v,gds}``
-``eco-equiv``    the routed ECO netlist proved equal to the patched RTL
-================ ===========================================================================
+===================== =========================================================================
+target                result
+===================== =========================================================================
+``eco-src``           the patched copy in ``build/eco/src``
+``eco-design``        ``build/eco/design.json``, the copy's design description for sign-off
+``eco-synth``         the patched RTL synthesized, ``build/eco/xbar_sched/synth.v``
+``eco-placed``        the ECO on the placed top, ``build/eco/xbar_sched/placed/``
+``eco-layout``        the ECO on the routed top, ``build/eco/xbar_sched/final.{odb,def,v,gds}``
+``eco-equiv``         the routed ECO netlist proved equal to the patched RTL
+``eco-scan-shift``    the scan shift through every chain of the routed ECO netlist
+``eco-check-targets`` utilization, SLVT share and port register clock spread of the routed ECO
+===================== =========================================================================
 
 Each result lies in a folder named by a hash of its inputs, as the base's
 stages do. ``eco-equiv`` runs the project's equivalence flow inside the
 copy, so its reports are in ``build/eco/src/build/equiv/xbar_sched`` and
-``eco-src`` clears them.
+``eco-src`` clears them. The scan shift runs the base's own script on the
+ECO netlist with the base partition inside (``build/eco/checks/scan_shift``),
+and the target check reads the routed ECO's DEF at SS and FF into
+``build/eco/checks``.
 
 The sign-off configuration is ``signoff/xbar_sched_eco.toml``. It includes
 the locked limits unchanged, takes the design from ``build/eco/design.json``
@@ -178,10 +220,15 @@ design description from the project's root, as the partition's
 would name the base's sources. ``eco-design`` therefore writes one whose
 paths lead into the copy. The frozen check keeps the ports, pins,
 pin order, outline, clock tree and placement of the base. Its exceptions
-are the four new flops, which join the clock tree, and the three removed
-ties (``_172274_`` from synthesis, ``u_merge_*`` from layout). A new
-synthesis of the base gives the first tie another name, and the check then
-names it.
+name exactly the changes that the check finds: the four new flops, which
+join the clock tree, and the three removed ties, one from synthesis and
+two that placement split off after the partition. The layout script's log
+gives these names (``eco: added`` and ``eco: removed``), and the check
+fails an exception that matches no change. The other added cells and the
+new and removed nets change nothing that the table keeps, so they are
+counted in the check's figures and are not listed. A new synthesis or
+placement of the base gives the ties other names, and the check then
+names them.
 
 To count the ECO on a placed top before the routed one exists:
 
@@ -196,55 +243,34 @@ Results
 
 The specification allows 150 cells added or resized and 2% of cells moved,
 divided between the levels. The partition is not touched, so the top's
-counts are the ECO's. They come from the frozen check on the placed top of
-commit 5ac9054 (``place-e6a712e67d75``) and on the routed top of commit
-c0838b2 (``route-6c847f082c36``):
+counts are the ECO's. The figures below are from run e1, the ECO on the
+routed top of run f4 (``runs/eco_revision.rst`` has the commands and the
+report lines):
 
-======================= ========= ======== ==========================================
-figure                  placed    routed   limit
-======================= ========= ======== ==========================================
-cells_added             22        22
-cells_resized           0         0        added and resized together at most 150
-cells_removed           3         3
-cells_moved             0         0        2% of the 90,192 synthesized cells, 1,804
-nets_rerouted                     79
-======================= ========= ======== ==========================================
+======================= ======== ==========================================
+figure                  run e1   limit
+======================= ======== ==========================================
+cells_added             25       added and resized together at most 150
+cells_resized           0
+cells_removed           3
+cells_moved             0        2% of the synthesized cells
+======================= ======== ==========================================
 
-The netlists of both ECOs were proved equal to the patched RTL by the
-project's equivalence flow, in about 30 s each. A placed base's own netlist
-against the patched RTL was found not equivalent. The router left no
-violations in the routed ECO, and its GDS was written. On extracted wires
-at SS and FF the new paths have this slack:
+The routed ECO netlist was proved equal to the patched RTL (``make
+eco-equiv``), the router left no violation, and the GDS was written. On
+OpenROAD's extraction the worst setup slack of the top is +28.08 ps (run
+f4's router gave +28.07 ps). The worst hold slack is +6.80 ps, on the new
+scan link into ``u_config_regs.input_enable[17]``, against +10.21 ps in run
+f4. The new data paths have at least +163.7 ps of setup and +27.0 ps of
+hold slack. The port registers stay within 7.6 ps of their mean clock
+arrival at SS and 9.0 ps at FF (``make eco-check-targets``).
 
-================================================= ========= =========
-endpoint                                          setup     hold
-================================================= ========= =========
-``u_merge/sum_threshold[2:0]``                    158 ps    226 ps
-``transfer_read_data[5:4]``                       250 ps    50 ps
-``control_threshold``, ``slot_threshold`` (data)  438 ps    48 ps
-scan inputs on the new links                      539 ps    15 ps
-================================================= ========= =========
+In the patched copy the 12 bench runs of its ``design.json`` pass in
+Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL
+built at revision 0.
 
-The worst slack of the whole top went from 0.10 ps to 0.02 ps in setup and
-stayed at 10.30 ps in hold. The slot copy's gated clock has two leaves
-there. The leaf nearest to the new flops had 0.5 ps to spare, and on it a
-path of ``req_rx`` failed by 1.56 ps, so the flops joined the other leaf
-(29.8 ps to spare).
-
-In the patched copy the model check passes, the partition test passes in
-ECO mode (172 segments), and the 12 bench runs of its ``design.json`` pass in
-Verilator, ``threshold`` among them. The project's scan shift simulation
-passes on the routed ECO, whose four new flops are on chain 7 (1,224
-flops).
-
-The script was also run on two databases that it must refuse. On the routed
-top of run f1, which has no ``sum_threshold`` pins, it stops with
-``eco: FAIL u_merge has no pin sum_threshold[0]``. On its own output, whose
-pins are no longer tied, it stops with ``eco: FAIL
-u_merge/sum_threshold[0] is not held by one low tie``.
-
-Not run: the sign-off command beyond its frozen check (the ECO's whole
-sign-off waits for the integrated routed base), the bench in the simulator,
-and the ``eco-layout`` and ``eco-equiv`` targets themselves. Their commands
-were run by hand on the routed top of commit c0838b2, because the
-Makefile's key had moved on to a base that was still being routed.
+The script refuses a database that it must not change. On the routed top
+of run f1, which has no ``sum_threshold`` pins, it stops with ``eco: FAIL
+u_merge has no pin sum_threshold[0]``, and on its own output, whose pins
+are no longer tied, with ``eco: FAIL u_merge/sum_threshold[0] is not held
+by one low tie``.

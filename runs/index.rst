@@ -38,6 +38,7 @@ f4   merge_engine GDS            +20.0   0.0       +12.4    0      0         124
 f4   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``outline_attempts.rst``
 C6   merge_engine GDS            +20.0   0.0       +12.4    0      0         124.6 x 186.0             ``ci_time.rst``
 C6   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
+e1   xbar_sched   ECO, GDS       +28.1   0.0       +6.8     none   0         299.6 x 278.4             ``eco_revision.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run h1 is a clean rebuild of both levels from commit 348f77a with the
@@ -59,3 +60,7 @@ Run f3 changed only the top, and its partition is that of run f2.
 
 Run C6 times CI's streams one by one in a clean clone of commit e2e9bf4,
 with the flow at 4 threads. Its layouts give the figures of run f4.
+
+Run e1 is the ECO revision (``eco/``) on run f4's routed top. Its WNS and
+hold are from OpenROAD's extraction in the ECO script, and its incremental
+global route reports no overflow figure.
