@@ -263,7 +263,10 @@ f4's router gave +28.07 ps). The worst hold slack is +6.80 ps, on the new
 scan link into ``u_config_regs.input_enable[17]``, against +10.21 ps in run
 f4. The new data paths have at least +163.7 ps of setup and +27.0 ps of
 hold slack. The port registers stay within 7.6 ps of their mean clock
-arrival at SS and 9.0 ps at FF (``make eco-check-targets``).
+arrival at SS and 9.0 ps at FF (``make eco-check-targets``), as in run f4.
+The scan shift passes through all 12 chains of the routed ECO netlist
+(``make eco-scan-shift``), and the four new flops are on chain 7 (1,224
+flops).
 
 In the patched copy the 12 bench runs of its ``design.json`` pass in
 Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL

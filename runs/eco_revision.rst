@@ -88,7 +88,9 @@ Checks
 
 The bench ran in Verilator, the port register and SLVT figures come from
 ``flow/check_targets.tcl`` on the ECO's DEF (``make eco-check-targets``),
-and the sign-off lines from ``build/h_eco/signoff_quick``:
+and the sign-off lines from ``build/h_eco/signoff_quick``. The same script
+on run f4's DEF gives the same clk spread at SS (6.7 and 7.6 ps about
+290.2 ps), since the ECO adds no port register and no clock buffer:
 
 ============================================================ ==================================================
 check                                                        result
@@ -97,6 +99,7 @@ equivalence of the routed ECO netlist with the patched RTL   proved (81 s)
 equivalence of the ECO on an outline attempt's placed top    proved (92 s)
 bench on the patched RTL, the 12 runs of its ``design.json`` 12 of 12 pass, ``threshold`` among them
 bench ``ports`` run of the patched bench on revision 0 RTL   fails on the field, as above
+scan shift through the 12 chains of the routed ECO netlist   0 mismatches (chain 7: 1,224 flops)
 sign-off ``frozen`` and ``size``                             pass (7 of 7 and 2 of 2 items)
 port register clock spread at SS, clk                        6.7 ps below and 7.6 ps above the mean of 290.2 ps
 port register clock spread at FF, clk                        7.1 ps below and 9.0 ps above the mean of 187.7 ps
