@@ -203,7 +203,15 @@ package sched_tb_pkg;
           return 1'b0;
         end
       end
-      return a.counts == b.counts && a.map_rows == b.map_rows && a.permutation == b.permutation &&
+      // Compare the counts a row at a time
+      // One comparison of the whole array compiles to a single function of thousands of lines,
+      // which took the bench's build over 18 minutes.
+      foreach (a.counts[row]) begin
+        if (a.counts[row] != b.counts[row]) begin
+          return 1'b0;
+        end
+      end
+      return a.map_rows == b.map_rows && a.permutation == b.permutation &&
              a.permutation_before == b.permutation_before &&
              a.grant_pointer == b.grant_pointer && a.accept_pointer == b.accept_pointer &&
              a.slots_started == b.slots_started && a.decided_valid == b.decided_valid &&
