@@ -97,6 +97,7 @@ check                                                        result
 ============================================================ ==================================================
 equivalence of the routed ECO netlist with the patched RTL   proved (81 s)
 equivalence of the ECO on an outline attempt's placed top    proved (92 s)
+run f4's routed top netlist against the patched RTL          not equivalent, as it must be
 bench on the patched RTL, the 12 runs of its ``design.json`` 12 of 12 pass, ``threshold`` among them
 bench ``ports`` run of the patched bench on revision 0 RTL   fails on the field, as above
 scan shift through the 12 chains of the routed ECO netlist   0 mismatches (chain 7: 1,224 flops)
