@@ -171,8 +171,10 @@ check_route = @echo "route check: $(1), log in $(2)/check_route.log"; \
 	status=$$?; grep -E "^check:|^Error" $(2)/check_route.log; \
 	if grep -E "WARNING STA-[0-9]+\] .*not found" $(2)/check_route.log | grep -v "timing group"; then echo "route check: FAIL  a constraint matches nothing"; exit 1; fi; \
 	exit $$status
-check-route: route
+check-route: check-route-merge_engine check-route-xbar_sched
+check-route-merge_engine: route
 	$(call check_route,merge_engine,$(ME_FINAL),constraints/merge_engine_func.sdc)
+check-route-xbar_sched: route
 	$(call check_route,xbar_sched,$(TOP_FINAL),constraints/xbar_sched_func.sdc,$(TOP_BLOCKS))
 
 # Constraints and taps before routing
@@ -236,14 +238,14 @@ partition-test:
 
 # The flow at full size through detailed routing, with the floorplan, early sign-off, routed
 # layout, equivalence, scan and target checks on its results
-# The checks share the flow's 8 threads in three lanes. The routed layout and target checks run
-# on one thread each for about 20 minutes, so they start first, and the others follow each other
-# in the third lane, where equivalence and the scan shift take 4 threads.
-FLOW_CHECKS = check-route check-targets equiv scan-shift check-floorplan early
+# The checks share the flow's 8 threads in four lanes. The routed layout check of each level and
+# the target checks run on one thread each for up to 20 minutes, so they start first, and the
+# others follow each other in the last lane, where equivalence and the scan shift take 4 threads.
+FLOW_CHECKS = check-route-xbar_sched check-targets check-route-merge_engine equiv scan-shift check-floorplan early
 OWN_TESTS = model-check partition-test x-check
 flow-checks:
 	$(MAKE) THREADS=8 route
-	$(MAKE) -k -j 3 THREADS=8 $(FLOW_CHECKS)
+	$(MAKE) -k -j 4 THREADS=8 $(FLOW_CHECKS)
 
 # Continuous integration: five streams side by side, within 15 cores. The bench and coverage
 # runs, with two builds each, are the longest and start first. The flow takes 8 threads and the
@@ -254,10 +256,10 @@ ci:
 # The own tests need no layout and join the third lane
 own-checks:
 	$(MAKE) THREADS=8 route
-	$(MAKE) -k -j 3 THREADS=8 $(FLOW_CHECKS) $(OWN_TESTS)
+	$(MAKE) -k -j 4 THREADS=8 $(FLOW_CHECKS) $(OWN_TESTS)
 
 .PHONY: function-xbar_sched function-merge_engine $(FUNCTION_PARTS) model-check partition-test flow-checks ci \
-	own-checks check-route
+	own-checks check-route check-route-merge_engine check-route-xbar_sched
 
 # The ECO revision: the threshold rule patch applied to a copy of this working tree
 ECO_SRC ?= build/eco/src
