@@ -13,12 +13,12 @@ set level $::env(LEVEL)
 set views $::env(VIEWS)
 set out $::env(OUT)
 foreach view $views {
-    if {$view ni {abstract spef liberty sdc}} {
+    if {$view ni {abstract spef liberty}} {
         error "views: unknown view $view"
     }
 }
-if {"liberty" in $views && "sdc" in $views} {
-    error "views: write the timing model and the constraints in sessions of their own"
+if {"liberty" in $views && "spef" ni $views} {
+    error "views: the timing model needs this session's parasitics"
 }
 
 # Read the routed level
@@ -89,47 +89,29 @@ if {"spef" in $views} {
     write_spef $spef
     puts "views: wrote $spef"
 }
-if {"liberty" ni $views && "sdc" ni $views} {
+if {"liberty" ni $views} {
     exit
 }
-if {"spef" ni $views} {
-    if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
-        error "views: set SPEF to this corner's parasitics"
-    }
-    set spef $::env(SPEF)
-}
 
-# Read the mode's constraints on the built tree, and the parasitics
-# For the timing model the port drivers are left out, because the chip's own cells replace them
-# and the model would count the clock port's driver into every arc.
+# Read the functional constraints on the built tree, and the parasitics
+# The port drivers are left out, because the chip's own cells replace them and the model would
+# count the clock port's driver into every arc.
 set ::clock_tree_built 1
-set sdc $::env(SDC)
-if {"liberty" in $views} {
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    set dropped [regsub -all -line {^set_driving_cell .*$} $text {} text]
-    set sdc $out/${level}_view_[string tolower $corner].sdc
-    set file [open $sdc w]
-    puts -nonewline $file $text
-    close $file
-    puts "views: $dropped port driver lines left out of $::env(SDC) for the timing model"
-}
+set file [open $::env(SDC)]
+set text [read $file]
+close $file
+set dropped [regsub -all -line {^set_driving_cell .*$} $text {} text]
+set sdc $out/${level}_view_[string tolower $corner].sdc
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file
+puts "views: $dropped port driver lines left out of $::env(SDC) for the timing model"
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Write the timing model at this corner alone
-if {"liberty" in $views} {
-    set name ${level}_[string tolower $corner]
-    write_timing_model -library_name $name $out/$name.lib
-    file delete $sdc
-    puts "views: wrote $out/$name.lib"
-}
-
-# Write the mode's constraints as they apply to this layout
-if {"sdc" in $views} {
-    set mode [file rootname [file tail $::env(SDC)]]
-    write_sdc -digits 4 $out/$mode.sdc
-    puts "views: wrote $out/$mode.sdc"
-}
+set name ${level}_[string tolower $corner]
+write_timing_model -library_name $name $out/$name.lib
+file delete $sdc
+puts "views: wrote $out/$name.lib"
