@@ -268,6 +268,10 @@ The scan shift passes through all 12 chains of the routed ECO netlist
 (``make eco-scan-shift``), and the four new flops are on chain 7 (1,224
 flops).
 
+Sign-off's slack and electrical checks pass on the ECO layout, with
++36.7 ps of setup and +5.1 ps of hold at worst, and its frozen check and
+the ECO's two goals pass.
+
 In the patched copy the 12 bench runs of its ``design.json`` pass in
 Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL
 built at revision 0.

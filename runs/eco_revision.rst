@@ -76,12 +76,26 @@ setup, ``transfer_read_data[4, 5, 8]``                      +163.7 ps
 hold, new data inputs (D)                                   +27.0 ps
 =============================================== =========== ===========
 
+Sign-off's slack check, with its own extraction and 5% OCV, passes every
+mode and corner and gives +36.7 ps of setup and +5.1 ps of hold as the
+worst of the ECO layout::
+
+   PASS  electrical   13 of 13 items passed, 3132 s
+   PASS  slack        39 of 39 items passed, 3134 s
+   figures: synth_cells=89426 period_ns=0.851 setup_slack_ns=0.036711 hold_slack_ns=0.005143 eco_cells_added_or_resized=25 eco_moved_share=0
+
+The run's verdict is FAIL only because the three locked goals that need the
+bench and placement figures (``bench_slot_cycles``,
+``bench_request_grant_cycles``, ``die_area_um2``) had no figure under
+``--only``. The ECO's own two goals passed.
+
 The worst hold path of run e1 is new. It is the scan link from
 ``u_req_rx.slot_threshold[0]$_DFF_P_`` to
 ``u_config_regs.input_enable[17]$_DFF_P_/SI`` (+6.80 ps), which runs
 between two clock leaves. The script chooses a link by its added length
 alone, and this one adds 2.7 um. The slack is positive but below the
-flow's 10 ps hold margin.
+flow's 10 ps hold margin. A choice of link that also weighs the two flops'
+clock leaves would keep it, and is not made yet.
 
 Checks
 ------
@@ -102,6 +116,9 @@ bench on the patched RTL, the 12 runs of its ``design.json`` 12 of 12 pass, ``th
 bench ``ports`` run of the patched bench on revision 0 RTL   fails on the field, as above
 scan shift through the 12 chains of the routed ECO netlist   0 mismatches (chain 7: 1,224 flops)
 sign-off ``frozen`` and ``size``                             pass (7 of 7 and 2 of 2 items)
+sign-off ``slack`` (every mode and corner)                   pass, 39 of 39 items
+sign-off ``electrical``                                      pass, 13 of 13 items
+sign-off ``goals``, the ECO's two                            pass, 25 of 150 cells and 0 moved
 port register clock spread at SS, clk                        6.7 ps below and 7.6 ps above the mean of 290.2 ps
 port register clock spread at FF, clk                        7.1 ps below and 9.0 ps above the mean of 187.7 ps
 port register clock spread, ``ring_clk``                     0.7 ps below and 0.6 ps above, SS and FF
