@@ -155,4 +155,7 @@ Not run
 The ECO's whole sign-off, and with it the gate-level runs of the bench on
 the synthesized and routed ECO netlists, waits for run f4's own sign-off.
 The model check and the partition test were not run again, because the
-revision patch changes neither the model nor the partition.
+revision patch changes neither the model nor the partition. The bench
+ran on the tree of commit e2e9bf4 with both patches. Commits 0b80c5c and
+51f4419 changed the bench later, and both patches still apply to that
+tree, but its bench was not run again.
