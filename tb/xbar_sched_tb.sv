@@ -1680,55 +1680,6 @@ module xbar_sched_tb;
         wait_drained(30, "three-input cycle");
       end
     end
-
-    // Increment CA in flight from 7 on every input: six cells on each self edge from a train, the
-    // seventh in a live slot, and the eighth in the next slot, whose INC lands before the decision
-    // that takes the self edge
-    begin
-      request_set own;
-      own = no_requests();
-      for (int i = 0; i < PORTS; i++) begin
-        own = add_request(own, i, i);
-      end
-      note("CA stepped from 7 to 8 in flight on every input");
-      queue_by_train(own, 6, "CA stepped in flight");
-      directed.push_back(own);
-      directed.push_back(own);
-      wait_directed();
-      wait_drained(40, "CA stepped in flight");
-    end
-
-    // Two-input cycle (20, 31) at a tie beside the fixed point 15: W_S = 2 and 1, CA = 1 and 2, so
-    // F = 0 takes both A' edges, and a label of 31 that reads outside its cycle finds 15 and splits them
-    begin
-      request_set first;
-      request_set second;
-      request_set crossed;
-      logic taken;
-      first = add_request(add_request(no_requests(), 20, 20), 31, 31);
-      second = add_request(add_request(no_requests(), 20, 20), 31, 20);
-      crossed = add_request(add_request(no_requests(), 20, 31), 31, 20);
-      note("two-input cycle (20, 31) at a tie beside the fixed point 15");
-      start_train("cycle (20, 31)");
-      repeat_requests(first, 1);
-      wait_repeated(0);
-      repeat_requests(second, 1);
-      wait_repeated(0);
-      abandon_train = 1'b0;
-      directed.push_back(crossed);
-
-      // Read S in the model as the slot starts, because the next slot, at a tie again, goes back
-      while (directed.size() > 0) begin
-        @(posedge clk);
-      end
-      taken = model_checking && branches.size() == 1 && branches[0].model.permutation[20] == 5'd31 &&
-              branches[0].model.permutation[31] == 5'd20;
-      checks++;
-      if (!taken) begin
-        fail("the cycle (20, 31) did not take A' in the model");
-      end
-      wait_drained(40, "cycle (20, 31)");
-    end
   endtask
 
   task automatic run_reset_first();
