@@ -24,3 +24,11 @@ equiv-xbar_sched:
 equiv: equiv-merge_engine equiv-xbar_sched
 
 .PHONY: equiv equiv-merge_engine equiv-xbar_sched
+
+# The partition's proof on its netlist with one gate changed, which must fail
+EQUIV_NEGATIVE_DIR ?= build/equiv_negative
+equiv-negative:
+	CLOCKS="clk" HELD_INPUTS="scan_en=0" THREADS=$(EQUIV_THREADS) WALL_SECONDS=$(EQUIV_WALL_SECONDS) EQUIV_DIR=$(EQUIV_NEGATIVE_DIR) \
+	tools/equiv_negative.sh merge_engine $(ME_EQUIV_NETLIST) constraints/merge_engine_func.sdc $(PARTITION_RTL)
+
+.PHONY: equiv-negative

@@ -11,7 +11,7 @@ words=("$@")
 
 threads=${THREADS:-4}
 wall=${WALL_SECONDS:-300}
-folder=build/equiv/$level
+folder=${EQUIV_DIR:-build/equiv}/$level
 started=$SECONDS
 
 say() {

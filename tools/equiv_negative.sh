@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Equivalence on a netlist with one gate changed, which must fail
+
+set -uo pipefail
+
+level=$1
+netlist=$2
+shift 2
+folder=${EQUIV_DIR:-build/equiv_negative}
+started=$SECONDS
+
+fail() {
+    echo "equiv negative $level: FAIL after $((SECONDS - started)) s, $*"
+    exit 1
+}
+
+# Turn the first AND2x2 of the netlist into an OR2x2, which has the same pins
+# The copy goes one folder below the proof's own, because the checker refuses links.
+[[ -f $netlist ]] || fail "no netlist $netlist"
+mkdir -p "$folder/broken"
+broken=$folder/broken/$level.v
+awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed:", $0 > "/dev/stderr"; done = 1 } { print }' \
+    "$(readlink -f "$netlist")" > "$broken" 2> "$folder/broken/change.txt" || fail "netlist copy failed"
+grep -q "^changed:" "$folder/broken/change.txt" || fail "no AND2x2 in $netlist"
+echo "equiv negative $level: $(cat "$folder/broken/change.txt") in $broken"
+
+# Run the proof and keep its verdict
+EQUIV_DIR=$folder tools/equiv.sh "$level" "$broken" "$@" | tee "$folder/equiv.out"
+status=${PIPESTATUS[0]}
+
+# Only a found difference passes, not an undecided or failed run
+(( status != 0 )) || fail "the proof passed on the changed netlist"
+grep -q "FAIL .* not equivalent (exit 1)" "$folder/equiv.out" || fail "the proof did not find the difference"
+echo "equiv negative $level: PASS in $((SECONDS - started)) s, the changed gate is found"
