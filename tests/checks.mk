@@ -25,3 +25,18 @@ check-targets: route views-merge_engine
 	$(call check_targets,merge_engine,FF)
 	$(call check_targets,xbar_sched,SS,PARTITION_DEF=$(ME)/final.def $(TOP_BLOCKS))
 	$(call check_targets,xbar_sched,FF,PARTITION_DEF=$(ME)/final.def $(TOP_BLOCKS))
+
+# Own checks on planted faults from tests/cases/, each of which must fail
+NEGATIVE_DIR ?= $(CHECKS_DIR)/negative
+
+model-check-negative:
+	NEGATIVE_DIR=$(NEGATIVE_DIR) tests/run_negative_checks.sh model
+
+partition-test-negative:
+	NEGATIVE_DIR=$(NEGATIVE_DIR) tests/run_negative_checks.sh partition
+
+negative-checks:
+	$(MAKE) EQUIV_THREADS=2 EQUIV_NEGATIVE_DIR=$(NEGATIVE_DIR)/equiv equiv-negative
+	$(MAKE) model-check-negative partition-test-negative
+
+.PHONY: model-check-negative partition-test-negative negative-checks

@@ -1,0 +1,168 @@
+Better tests for the surviving mutants
+======================================
+
+Sign-off's mutant check plants one fault at a time in the RTL and runs the
+benches against it. At commit e2e9bf4 three mutants survived the partition's
+draw and five the top's. This record gives the test that answers each one,
+or the reason why none can, and the own checks that were run on planted
+faults in the same pass. The RTL is unchanged.
+
+The partition's draw is tested where the partition stands, by the top's
+bench, so the counts that reach it are the ones that a short run can build
+at the top: at most one cell per VOQ and slot. The partition test
+(``tests/merge_engine_tb.sv``), which drives the partition's ports directly,
+now also runs in the partition's sign-off as an extra bench
+(``[[extra_bench]]`` in ``signoff/merge_engine.toml``, run
+``test=partition_ports``). It gained segments that step W and CA across
+every bit from 1 to 19, up and down, on every input, and increments of W
+and CA at 2^20-1 and 2^20-2 on inputs whose neighbours in one address bit
+take the other step. Note that sign-off does not count an extra bench at a
+release.
+
+Mutants
+-------
+
+The numbers are those of ``mutants/mutants.csv`` in each run's folder.
+
+====== ======================================== ================================ ===========
+draw   mutant                                   test added                       result
+====== ======================================== ================================ ===========
+me 4   scan enable of ``u_difference_gate``     none: changes no output          survives
+       stuck at 1
+me 8   bit 15 of the borrow mask of             partition test: borrow of CA     caught
+       ``candidate_updated`` stuck at 0         across every bit, every input
+me 27  bit 3 of the constant address of         partition test: INC on CA at     caught
+       ``candidate_weight`` inverted in         2^20-1 and 2^20-2
+       ``g_step[0].candidate_up``
+top 1  ``u_merge.g_step[3].weight_borrow[18]``  none at the top: needs 2^18      survives
+       stuck at 0                               cells on one VOQ
+top 2  read enable of counter macro 6 stuck     none: changes no output          survives
+       at 1
+top 13 ``u_merge.u_labeler.hop8_next[159]``     none: changes no output          survives
+       inverted (input 0, bit 4)
+top 23 bit 2 of ``candidate_weight[28]`` read   tried and taken out (see below)  survives,
+       as 0 in one ``candidate_carry`` term                                      open
+top 90 read enable of counter macro 11 stuck    none: changes no output          survives
+       at 1 (control)
+====== ======================================== ================================ ===========
+
+Mutant me 4 changes nothing that any port can show. The difference
+registers are read in c12 alone, by the masked sums' cut registers at the
+end of that cycle. With the gate always open they load again at the end of
+c12 and every later cycle, but nothing reads them until the next slot's c11
+load, and a slot abandoned before c12 reads nothing. The check's proof did
+not finish within its minute on the partition, so the mutant stays a
+survivor.
+
+Mutant top 1 needs W of input 3 at 2^18 or more, with its low 18 bits at
+zero, and then a decrement. A VOQ gains at most one cell a slot, so the
+top's bench needs at least 262,144 slots (2.1 million cycles, 1.8 ms at 0.851 ns) to build that
+count, against a 100 us watchdog per run and 40 s for all runs together.
+The partition test steps W and CA across bit 18 and every other bit, and
+catches this fault class in the partition's draw, but the top's draw runs
+only the top's bench.
+
+Mutants top 2 and top 90 hold a counter macro's read enable high. The macro
+then reads a word in every cycle, but every register that takes its read
+data loads only in the cycle after a read that the logic enables (the
+request count, both weights, the completion counts, the decrement results
+and the readback), and a decrement result is used only under the grant that
+enabled its read. The change is in power and on idle macro pins alone.
+Sign-off sets such a mutant aside by rule when its analysis finishes, which
+it did not at the top.
+
+Mutant top 13 inverts bit 4 of the hop8 entry of input 0 (the check
+flattens the array with entry 0 in its top bits, ``[159:155]``). Input 0 is
+the lowest label, so every window that reads through that pointer, or from
+input 0, already holds 0: ``lowest16[0]`` is 0 whatever its second window,
+and an input whose hop8 pointer is 0 takes 0 from ``lowest8[0]``. No label
+changes, so no decision or port does.
+
+Mutant top 23 reads CA bit 2 of input 28 as 0 in one of the terms
+``candidate_carry[b] = &candidate_weight[28][b-1:0]``. Each term reads the
+register through its own read, and the check's text does not say which b it
+is. The fault shows only when CA(28) = 2^b - 1 is incremented between its
+load and a decision that takes it. A directed case stepped CA(28) from 7 to
+8 in flight (b = 3) and then let W(28) decide the cycle (3, 28) at F = 2. It
+passed with no mutant and did not catch mutant 23, so b is 4 or more, which
+needs at least 15 cells on one VOQ before the step. The case, and one for
+the labeler, were taken out again (commits 51f4419 and 696cbf8), because
+they caught nothing that the check draws. The partition test steps CA
+across every bit and catches this class in the partition's own draw. A top
+case for a known b stays open.
+
+Results
+-------
+
+=========================== ======================= =========================
+level, draw                 before (commit e2e9bf4) after
+=========================== ======================= =========================
+partition, all              27 of 30 (90%)          see below
+partition, control          20 of 20 (100%)         see below
+top, all                    26 of 30 (86.7%)        26 of 30 (86.7%), 51f4419
+top, control                19 of 20 (95%)          19 of 20 (95%), 51f4419
+=========================== ======================= =========================
+
+The check's own lines for the top after the change (run ``top_final``)::
+
+   PASS  bench        15 of 15 items passed, 450 s
+   PASS  mutants      2 of 2 items passed, 1620 s
+         note: survivor 1 (all): rtl/merge_engine.sv:273: u_merge.g_step[3].weight_borrow[18] stuck at 0
+         note: survivor 13 (all): rtl/cycle_labeler.sv:68: u_merge.u_labeler.hop8_next[159] inverted
+         note: survivor 23 (all): rtl/merge_engine.sv:274: bit 2 of 'candidate_weight[i]' stuck at 0,
+               in the logic of u_merge.g_step[28].candidate_carry
+
+For the partition, the partition test was built against the check's own
+``mutated.v`` of the run before the change and run with
+``+signoff_mutant=N``, which selects mutant N: it fails on mutants 8 and 27
+(``FAILED borrow of CA across bit 15 on odd inputs``, ``FAILED INC on CA at
+and below 2^20-1``) and on none of the three with no mutant. In sign-off's
+own harness (run ``me_final``) the new run ``test=partition_ports`` passed
+with no mutant in 0.5 s. That run's bench check was stopped by the machine
+running out of memory while it compiled (``c++: fatal error: Killed
+signal``), and its mutant check had not ended when this record was written,
+so the partition's figures after the change are not yet from the check.
+
+The extra bench adds one build of the partition test (about 15 s to convert
+and some minutes to compile on one core) and 0.5 s for each of the 55
+mutants, under 30 s of runs in all. The top's runs are unchanged.
+
+Commands
+--------
+
+Every run was made from the working tree of the commit named, with its own
+folder under ``build/h_tests/``:
+
+* ``signoff run signoff/merge_engine.toml --only mutants -j 3 --out
+  build/h_tests/me_mutants_base`` and ``signoff run signoff/xbar_sched.toml
+  --only mutants -j 2 --out build/h_tests/top_mutants_base``, at commit
+  e2e9bf4 (2,436 s and 3,369 s)
+* ``signoff run signoff/xbar_sched.toml --only design,bench,mutants -j 2
+  --out build/h_tests/top_final``, at commit 51f4419
+* ``signoff run signoff/merge_engine.toml --only design,bench,mutants -j 1
+  --out build/h_tests/me_final``, at commit 707aa96
+* ``make negative-checks CHECKS_DIR=build/h_tests/checks``, at commit
+  696cbf8 with the targets of this record
+
+Own checks on planted faults
+----------------------------
+
+``make negative-checks`` runs each of these on a copy with one fault and
+passes only when the check fails on it with its own verdict. A build
+failure, a missing input or an undecided proof fails it.
+
+=================== ============================================= ===========================
+check               planted fault                                 result
+=================== ============================================= ===========================
+model check         ties between requests go to the last input    failed on "tie pointer and
+                    from the pointer (``tests/cases/``)           heavier request", 88 s
+partition test      ``dec_nonzero`` from W >= 4 instead of W >= 2 failed on the dec_nonzero
+                    (``tests/cases/``)                            of four segments, 227 s
+equivalence         the first AND2x2 of the partition's routed    proof failed, not
+                    netlist made an OR2x2 (instance ``_098683_``) equivalent (exit 1), 181 s
+=================== ============================================= ===========================
+
+The times are those of the run through ``make negative-checks``, beside the
+mutant checks. The three together took 8 minutes 17 seconds, most of it in
+the two simulator builds. The target is not yet part of ``make ci``, whose
+recipe lies outside this change.
