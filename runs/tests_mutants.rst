@@ -120,8 +120,9 @@ and below 2^20-1``) and on none of the three with no mutant. In sign-off's
 own harness (run ``me_final``) the new run ``test=partition_ports`` passed
 with no mutant in 0.5 s. That run's bench check was stopped by the machine
 running out of memory while it compiled (``c++: fatal error: Killed
-signal``), and its mutant check had not ended when this record was written,
-so the partition's figures after the change are not yet from the check.
+signal``), and its mutant check, on one core, was stopped while it still
+compiled, so the partition's figures after the change are not yet from the
+check.
 
 The extra bench adds one build of the partition test (about 15 s to convert
 and some minutes to compile on one core) and 0.5 s for each of the 55
