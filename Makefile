@@ -242,7 +242,7 @@ partition-test:
 # the target checks run on one thread each for up to 20 minutes, so they start first, and the
 # others follow each other in the last lane, where equivalence and the scan shift take 4 threads.
 FLOW_CHECKS = check-route-xbar_sched check-targets check-route-merge_engine equiv scan-shift check-floorplan early
-OWN_TESTS = model-check partition-test x-check
+OWN_TESTS = model-check partition-test x-check negative-checks
 flow-checks:
 	$(MAKE) THREADS=8 route
 	$(MAKE) -k -j 4 THREADS=8 $(FLOW_CHECKS)
