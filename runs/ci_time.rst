@@ -107,3 +107,19 @@ What failed or went unchecked
   compiles quickly. Then six builds can run at once again, and the routed
   layout and target checks, which check the levels one after the other on
   one thread, become the longest steps of the flow stream.
+
+Run C7
+------
+
+Commit 0b80c5c compares the bench's counts a row at a time, and a bench
+build then takes minutes (the top's design and bench checks ran in 6
+minutes in all). Commit 1d8b740 runs the route check of each level in a
+lane of its own, in four lanes after routing. CI run C7 is ``.ci/run`` on a
+clean clone of commit 1d8b740 with an empty home folder. It passed in 46
+minutes 38 seconds, with 278 minutes of processor time, beside the whole
+sign-off runs of both levels, which held 4 to 5 jobs and up to 16 GB each,
+so the machine's load stayed between 12 and 15 and memory ran short.
+The streams' own times were not taken, so it is not known which of them
+set the total. The negative checks joined CI after this run (commit
+90dd6d3), which adds about 8 minutes of work to the flow stream's last
+lane. CI on a quiet machine has not been timed.

@@ -40,6 +40,7 @@ C6   merge_engine GDS            +20.0   0.0       +12.4    0      0         124
 C6   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
 e1   xbar_sched   ECO, GDS       +28.1   0.0       +6.8     none   0         299.6 x 278.4             ``eco_revision.rst``
 m1   both levels  bench, mutants not run not run   not run  none   not run   none                      ``tests_mutants.rst``
+C7   both levels  GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run m1 is sign-off's bench and mutant checks of both levels with the
