@@ -117,7 +117,7 @@ minutes in all). Commit 1d8b740 runs the route check of each level in a
 lane of its own, in four lanes after routing. CI run C7 is ``.ci/run`` on a
 clean clone of commit 1d8b740 with an empty home folder. It passed in 46
 minutes 38 seconds, with 278 minutes of processor time, beside the whole
-sign-off runs of both levels, which held 4 to 5 jobs and up to 16 GB each,
+sign-off runs of both levels at 4 and 5 jobs,
 so the machine's load stayed between 12 and 15 and memory ran short.
 The streams' own times were not taken, so it is not known which of them
 set the total. The negative checks joined CI after this run (commit
