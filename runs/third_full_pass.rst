@@ -63,14 +63,14 @@ above, at both levels. The floorplan check passes both levels at the
 floorplan and placement, with the twelve scan chains each in one clock
 domain. Flat timing across both levels (``make flat-timing``):
 
-=========== ========= ========= ====================================
-mode, corner setup    hold      across the boundary (setup, hold)
-=========== ========= ========= ====================================
-func, SS    +24 ps    +24 ps    +93 / +72 ps, +120 / +137 ps
-func, FF    +212 ps   +8 ps     +305 / +310 ps, +37 / +80 ps
-shift, SS   +604 ps   +24 ps    +7,636 / +7,657 ps, +120 / +137 ps
-shift, FF   +734 ps   +8 ps     +7,794 / +7,799 ps, +37 / +80 ps
-=========== ========= ========= ====================================
+============= ========= ========= ====================================
+mode, corner  setup     hold      across the boundary (setup, hold)
+============= ========= ========= ====================================
+func, SS      +24 ps    +24 ps    +93 / +72 ps, +120 / +137 ps
+func, FF      +212 ps   +8 ps     +305 / +310 ps, +37 / +80 ps
+shift, SS     +604 ps   +24 ps    +7,636 / +7,657 ps, +120 / +137 ps
+shift, FF     +734 ps   +8 ps     +7,794 / +7,799 ps, +37 / +80 ps
+============= ========= ========= ====================================
 
 The scan shift simulation passes through every chain of both routed
 netlists (the partition's four, and the top's twelve with the partition's
