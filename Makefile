@@ -28,7 +28,9 @@ LAYOUT_COMMON = flow/asap7.tcl flow/scan_replace.tcl flow/floorplan_settings.tcl
 ME = build/merge_engine
 ME_SYNTH := $(ME)/synth-$(call key,,$(PARTITION_RTL) constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc tools/synth.tcl tools/tools.mk)
 ME_FLOOR := $(ME)/floorplan-$(call key,$(ME_SYNTH),$(LAYOUT_COMMON) flow/merge_engine_floorplan.tcl)
-ME_PLACE := $(ME)/place-$(call key,$(ME_FLOOR),flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc)
+# The partition fixes its port buffers before its repairs (flow/place.tcl)
+ME_PLACE_OPTIONS = FIX_PORT_BUFFERS=1
+ME_PLACE := $(ME)/place-$(call key,$(ME_FLOOR) $(ME_PLACE_OPTIONS),flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl constraints/merge_engine_func.sdc constraints/merge_engine_view.sdc)
 ME_ROUTE := $(ME)/groute-$(call key,$(ME_PLACE),flow/global_route.tcl)
 ME_CTS := $(ME)/cts-$(call key,$(ME_PLACE),flow/cts.tcl constraints/merge_engine_func.sdc)
 ME_FINAL := $(ME)/route-$(call key,$(ME_CTS),flow/route.tcl flow/gds.sh flow/gds_stable.py)
@@ -45,7 +47,7 @@ $(ME_FLOOR)/floorplan.odb: $(ME_SYNTH)/synth.v
 
 $(ME_PLACE)/placed.odb: $(ME_FLOOR)/floorplan.odb
 	mkdir -p $(@D)
-	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5 SCAN_CHAINS="clk 0 3")
+	$(call layout,flow/place.tcl,$(@D)/place.log,IN=$(<D) OUT=$(@D) SDC=constraints/merge_engine_func.sdc TOP_SIGNAL_LAYER=M5 SCAN_CHAINS="clk 0 3" $(ME_PLACE_OPTIONS))
 
 $(ME_CTS)/cts.odb: $(ME_PLACE)/placed.odb
 	mkdir -p $(@D)
