@@ -64,15 +64,16 @@ handoff: handoff-base handoff-eco
 
 # Sign-off of every level and revision, from a clean checkout
 # Each level runs whole, one at a time and the partition first, since the top's levels check reads
-# the partition's run in build/signoff/merge_engine. Only SIGNOFF PASS passes here: an OPEN verdict,
-# whose misses are all pending, still leaves the design unsigned.
-SIGNOFF_RUN_JOBS ?= 6
+# the partition's run in build/signoff/merge_engine, and a top's run takes most of the memory. The
+# project's own checks run beside them on 4 threads, one at a time. Only SIGNOFF PASS passes here:
+# an OPEN verdict, whose misses are all pending, still leaves the design unsigned.
+SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_LEVELS = merge_engine:signoff/merge_engine.toml xbar_sched:signoff/xbar_sched.toml xbar_sched-eco:signoff/xbar_sched_eco.toml
 
 signoff:
 	@git diff --quiet HEAD -- || { echo "signoff: FAIL (tracked files differ from commit $$(git rev-parse --short HEAD))"; exit 1; }
 	$(MAKE) THREADS=8 signoff-build
-	$(MAKE) -k THREADS=8 signoff-own signoff-levels
+	$(MAKE) -k -j 2 THREADS=4 signoff-levels signoff-own
 
 # Every level to GDS, the partition's views, the counter macro's power view and the ECO
 signoff-build: route views-merge_engine macro-power-view eco-layout eco-synth eco-design
