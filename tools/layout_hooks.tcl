@@ -13,8 +13,12 @@ set clock_tree_options {-max_skew 20 -max_sink_slew 55}
 # At the top the repair moved 24 cells off the supply rails that sag most, among them the counter
 # groups' clock gates, up to 130 um from the logic that drives their enables. The routed enable
 # wires then broke the slew limit.
+# Keep cell sizes too: the repair's last pass, which sizes all cells together for slack and area,
+# took 7,952 cells down and the top from +13.1 to -90.4 ps once the partition's buffers were fixed
+# (from +12.9 to -22.3 ps in run f4). The long repeater chains from the request receiver to the far
+# counter groups then ran at 63 ps a stage, and routing's repair added 12,776 buffers.
 if {[info exists ::env(KEEP_CELLS_AT_TREE)] && $::env(KEEP_CELLS_AT_TREE)} {
-    set setup_repair_options {-skip_cell_moves}
+    set setup_repair_options {-skip_cell_moves -skip_size_down}
 }
 
 # List the worst late path of each failing register, with its logic, buffer and wire delay
