@@ -40,8 +40,8 @@ top 2  read enable of counter macro 6 stuck     none: changes no output         
        at 1
 top 13 ``u_merge.u_labeler.hop8_next[159]``     none: changes no output          survives
        inverted (input 0, bit 4)
-top 23 bit 2 of ``candidate_weight[28]`` read   tried and taken out (see below)  survives,
-       as 0 in one ``candidate_carry`` term                                      open
+top 23 bit 2 of ``candidate_weight[28]`` read   none at the top: needs 2^19-1    survives
+       as 0 in ``candidate_carry[19]``          cells on one VOQ
 top 90 read enable of counter macro 11 stuck    none: changes no output          survives
        at 1 (control)
 ====== ======================================== ================================ ===========
@@ -88,8 +88,82 @@ passed with no mutant and did not catch mutant 23, so b is 4 or more, which
 needs at least 15 cells on one VOQ before the step. The case, and one for
 the labeler, were taken out again (commits 51f4419 and 696cbf8), because
 they caught nothing that the check draws. The partition test steps CA
-across every bit and catches this class in the partition's own draw. A top
-case for a known b stays open.
+across every bit and catches this class in the partition's own draw.
+
+The check's mutated netlist (``mutants/mutated.v`` of run f4's top sign-off,
+from the same RTL and identical to that of run ``top_final``) gives b.
+Mutant 23 is bit 23 of the select vector ``_062323_`` that
+``signoff_select`` drives, and that bit is read at line 138960 alone. The
+bit it clears feeds only the AND at line 105602::
+
+   assign _062181_ = _032087_[2] & ~(_062323_[23]);
+   assign _032089_ = & { _032087_[18:3], _062181_, _032087_[1:0] };
+
+``_032087_`` is a read of ``u_merge.candidate_weight [5'h1c]`` (input 28,
+line 66897). Line 105633 puts ``_032089_`` in bit 19 of the carry vector and
+gates it with input 28's ``candidate_up``, and line 105636 XORs the result
+into CA(28). The mutant therefore holds ``candidate_carry[19]`` of input 28
+at 0, so b = 19 and the bit read as 0 is bit 2 of CA(28).
+
+The mutant changes an increment only when CA(28) holds 2^19-1 (524,287),
+which then steps to 0 instead of 2^19. CA is loaded from a count and
+otherwise steps by one per INC bundle, a count gains at most one cell per
+started slot, and both are zero after a core reset. The counters are
+read-only on the ring, and the RTL has no scan chains. No run can therefore
+show the mutant before 524,287 slots have started after a reset, which is
+4,194,296 cycles or 3.57 ms at 0.851 ns. The bench's watchdog allows 100 us
+a run (300 us for ``test=weights``), and sign-off allows 40 s for all runs
+together.
+
+Reaching that count is not enough either. e(28) is taken in c11, before the
+in-flight increment lands in c12, so only a decision that takes A' copies
+the wrong CA(28) into W(28), and the next decision whose A'(28) equals S(28)
+copies the right count back. The bench's ``weights`` run with a long ramp of
+524,280 slots steps CA(28) from 524,287 in a slot that takes A', and passes
+on mutant 23 because the next slot holds the same edge. The ramp was chosen
+from short runs of an instrumented copy of the bench near 2^13, shifted by
+2^19 - 2^13, a multiple of 32 that keeps the tie pointer's phase. Ramps of
+524,276 and 524,283 slots, whose live slots did not step CA(28) from
+524,287, passed on the mutant as well.
+
+A run outside the bench shows that the fault is caught at that length. It
+trains inputs 28 and 30 on output 29 for 524,286 slots, then input 30 on
+output 29 for two slots and on output 30 for four. In the first live slot
+input 28 alone requests output 29, so CA(28) is loaded at 524,287, and the
+second live slot (28 and 30 to output 29) steps it to 2^19 before the first
+slot's decision takes A'. In the second slot input 30 wins output 29, and
+the cycle (28, 30, 29) sums to F = +3 with the right W(28), which keeps S.
+With W(28) = 0 it sums to about -524,285 and takes A', which moves output
+29 to input 30. The run was added to a copy of the bench that is not
+committed.
+
+===================================== ======= ========= ========= =============
+run                                   mutant  simulated wall time result
+===================================== ======= ========= ========= =============
+``test=weights``, long ramp 524,280   none    4.03 ms   288 s     BENCH PASS
+``test=weights``, long ramp 524,280   23      4.03 ms   326 s     BENCH PASS
+carry run, train 524,286              none    4.02 ms   293 s     BENCH PASS
+carry run, train 524,286              23      4.02 ms   312 s     BENCH FAIL
+===================================== ======= ========= ========= =============
+
+The failing run reports ``slot 524305 (c0 at cycle 4718801) issued 30>29,
+model 28>29 30>30``. No case was added to the bench, because the only run
+that catches the mutant simulates 40 times the watchdog and took about 300 s
+alone. Mutant top 23 stays a survivor of the same kind as top 1, a long
+counter that no short run reaches.
+
+Both benches were built in ``build/h_mut23`` as the check builds its own
+(``bench0/build.log.cmd`` in its mutants folder), from this tree's RTL,
+model and bench with the check's ``models.sv``, ``rtl19.sv``, ``nets.v``
+and ``mutated.v`` read in place. The runs were, with N = 150 (no mutant) and
+23:
+
+* ``build/h_mut23/mutant/obj/bench +verilator+seed+1
+  +verilator+rand+reset+1 +test=weights +long_ramp=524280 +watchdog_us=6000
+  +period_ns=0.851 +signoff_mutant=N``
+* ``build/h_mut23/demo/obj/bench +verilator+seed+1 +verilator+rand+reset+1
+  +test=carry_demo +carry_train=524286 +watchdog_us=6000 +period_ns=0.851
+  +signoff_mutant=N``
 
 Results
 -------
