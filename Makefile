@@ -95,7 +95,9 @@ TOP_ROUTE := $(TOP)/groute-$(call key,$(TOP_PLACE),flow/global_route.tcl)
 # The top's setup repair after the tree leaves cells where placement put them
 TOP_CTS_OPTIONS = KEEP_CELLS_AT_TREE=1
 TOP_CTS := $(TOP)/cts-$(call key,$(TOP_PLACE) $(TOP_CTS_OPTIONS),flow/cts.tcl constraints/xbar_sched_func.sdc)
-TOP_FINAL := $(TOP)/route-$(call key,$(TOP_CTS) $(ME_FINAL),flow/route.tcl flow/gds.sh flow/gds_stable.py)
+# The top's routing repairs leave the scan enable's tree as placement and the tree stage sized it
+TOP_ROUTE_OPTIONS = FIX_SCAN_ENABLE_TREE=1
+TOP_FINAL := $(TOP)/route-$(call key,$(TOP_CTS) $(ME_FINAL) $(TOP_ROUTE_OPTIONS),flow/route.tcl flow/gds.sh flow/gds_stable.py)
 TOP_BLOCKS = BLOCK_VIEWS="$(MACRO_LEF) $(MACRO_LIB) $(ME_VIEWS)/merge_engine.lef $(ME_VIEWS)/merge_engine_ss.lib"
 TOP_LAYOUT = SDC=constraints/xbar_sched_func.sdc TOP_SIGNAL_LAYER=M7 CORNERS="SS FF" HOLD_MARGIN=10 $(TOP_BLOCKS)
 
@@ -121,7 +123,7 @@ $(TOP_CTS)/cts.odb: $(TOP_PLACE)/placed.odb
 
 $(TOP_FINAL)/final.gds: $(TOP_CTS)/cts.odb $(ME_FINAL)/final.gds
 	mkdir -p $(@D)
-	$(call layout,flow/route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) $(TOP_LAYOUT))
+	$(call layout,flow/route.tcl,$(@D)/route.log,IN=$(<D) OUT=$(@D) $(TOP_ROUTE_OPTIONS) $(TOP_LAYOUT))
 	flow/gds.sh xbar_sched $(@D) "$(MACRO_LEF) $(ME_VIEWS)/merge_engine.lef" "$(ME_FINAL)/final.gds" > $(@D)/gds.log 2>&1
 
 synth-xbar_sched: $(TOP_SYNTH)/synth.v

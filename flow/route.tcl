@@ -14,6 +14,18 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
 
+# Hold the scan enable's tree at its sizes where the stage asks for it
+# Under case analysis the enable carries no transition, so the top's repairs here took a branch
+# buffer of the tree from BUFx12f to BUFx2 and five leaf buffers to delay cells in run f5, and the
+# routed branch then broke the slew limit (458 ps at 47 scan enable pins).
+if {[info exists ::env(FIX_SCAN_ENABLE_TREE)] && $::env(FIX_SCAN_ENABLE_TREE)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_enable_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # Route globally and repair setup, then hold, on the routes
 # Let the detailed router take what overflow is left; its violations are counted at the end
 global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion.rpt
