@@ -127,7 +127,7 @@ except = [
     # Low ties of u_merge/sum_threshold[2:0], removed because the threshold decode drives those pins;
     # the first is from synthesis, the other two were split off by placement
     "_172274_",
-    "u_merge_36123",
-    "u_merge_36124",
+    "u_merge_36086",
+    "u_merge_36087",
 ]
 reason = "the four threshold flops join the gated clock leaves of CONTROL and of the slot's copy of the configuration, and the three low ties that held the partition's sum_threshold pins are removed, since the decode of the threshold now drives those pins"
