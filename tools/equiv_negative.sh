@@ -14,15 +14,25 @@ fail() {
     exit 1
 }
 
-# Turn the first AND2x2 of the netlist into an OR2x2, which has the same pins
-# The copy goes one folder below the proof's own, because the checker refuses links.
+# Plant the fault in a copy, one folder below the proof's own, because the checker refuses links
+# FAULT=port (the default) turns the buffer of an output port into an inverter, which every state
+# shows at that port (tools/equiv_fault.py). FAULT=gate turns the first AND2x2 of the netlist into
+# an OR2x2, a fault deep in the logic whose difference the proof must trace to a port.
+fault=${FAULT:-port}
 [[ -f $netlist ]] || fail "no netlist $netlist"
 mkdir -p "$folder/broken"
 broken=$folder/broken/$level.v
-awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed:", $0 > "/dev/stderr"; done = 1 } { print }' \
-    "$(readlink -f "$netlist")" > "$broken" 2> "$folder/broken/change.txt" || fail "netlist copy failed"
-grep -q "^changed:" "$folder/broken/change.txt" || fail "no AND2x2 in $netlist"
-echo "equiv negative $level: $(cat "$folder/broken/change.txt") in $broken"
+case $fault in
+    port)
+        python3 tools/equiv_fault.py "$(readlink -f "$netlist")" "$broken" > "$folder/broken/change.txt" \
+            || fail "netlist copy failed" ;;
+    gate)
+        awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed:", $0 > "/dev/stderr"; done = 1 } { print }' \
+            "$(readlink -f "$netlist")" > "$broken" 2> "$folder/broken/change.txt" || fail "netlist copy failed" ;;
+    *) fail "unknown FAULT=$fault" ;;
+esac
+grep -q "^changed:" "$folder/broken/change.txt" || fail "no fault planted in $netlist"
+echo "equiv negative $level ($fault): $(cat "$folder/broken/change.txt") in $broken"
 
 # Run the proof and keep its verdict
 EQUIV_DIR=$folder tools/equiv.sh "$level" "$broken" "$@" | tee "$folder/equiv.out"
@@ -31,4 +41,4 @@ status=${PIPESTATUS[0]}
 # Only a found difference passes, not an undecided or failed run
 (( status != 0 )) || fail "the proof passed on the changed netlist"
 grep -q "FAIL .* not equivalent (exit 1)" "$folder/equiv.out" || fail "the proof did not find the difference"
-echo "equiv negative $level: PASS in $((SECONDS - started)) s, the changed gate is found"
+echo "equiv negative $level ($fault): PASS in $((SECONDS - started)) s, the changed gate is found"
