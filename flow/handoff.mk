@@ -100,3 +100,20 @@ signoff-levels: macro-power-view
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# Sign-off's DRC samples windows of each die: draw others with further seeds, and count the distinct
+# windows over these runs and the whole run's own draw in build/signoff/LEVEL/drc
+DRC_SEEDS ?= 2 3 4 5 6
+DRC_JOBS ?= 3
+.PHONY: drc-seeds-merge_engine drc-seeds-xbar_sched
+drc-seeds-%:
+	@mkdir -p build/signoff; status=0; folders="build/signoff/$*/drc"; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/$*-drc-s$$seed \
+	    > build/signoff/$*-drc-s$$seed.log 2>&1; \
+	  grep -E "^(PASS|FAIL)  drc" build/signoff/$*-drc-s$$seed.log || { echo "drc seed $$seed: no drc line"; status=1; }; \
+	  grep -q "^PASS  drc" build/signoff/$*-drc-s$$seed.log || status=1; \
+	  folders="$$folders build/signoff/$*-drc-s$$seed/drc"; \
+	done; \
+	$${PYTHON_EXE:?PYTHON_EXE is not set} flow/drc_windows.py $$folders || status=1; \
+	exit $$status
