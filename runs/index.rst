@@ -39,8 +39,16 @@ f4   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299
 C6   merge_engine GDS            +20.0   0.0       +12.4    0      0         124.6 x 186.0             ``ci_time.rst``
 C6   xbar_sched   GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
 e1   xbar_sched   ECO, GDS       +28.1   0.0       +6.8     none   0         299.6 x 278.4             ``eco_revision.rst``
+f5a  merge_engine GDS            +11.9   0.0       +12.5    0      0         124.6 x 186.0             ``fourth_full_pass.rst``
+f5a  xbar_sched   detailed route -75.4   not read  not read 4461   21        299.6 x 278.4             ``fourth_full_pass.rst``
+f5b  xbar_sched   GDS            +9.5    0.0       +10.1    288    0         299.6 x 278.4             ``fourth_full_pass.rst``
+f5   merge_engine GDS            +11.9   0.0       +12.5    0      0         124.6 x 186.0             ``fourth_full_pass.rst``
+f5   xbar_sched   GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``fourth_full_pass.rst``
+e2   xbar_sched   ECO, GDS       -1.0    not read  +7.7     none   0         299.6 x 278.4             ``fourth_full_pass.rst``
 m1   both levels  bench, mutants not run not run   not run  none   not run   none                      ``tests_mutants.rst``
 C7   both levels  GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
+C8   both levels  GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``ci_time.rst``
+C9   both levels  GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``ci_time.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run m1 is sign-off's bench and mutant checks of both levels with the
@@ -69,3 +77,11 @@ with the flow at 4 threads. Its layouts give the figures of run f4.
 Run e1 is the ECO revision (``eco/``) on run f4's routed top. Its WNS and
 hold are from OpenROAD's extraction in the ECO script, and its incremental
 global route reports no overflow figure.
+
+Run f5a is ``make THREADS=8 route`` at commit 672638e; its top was stopped
+in detailed routing, and its WNS is the worst path after the repair on
+global routes. Run f5b is the top at commit 0dea802, set aside for slew
+violations on the scan enable's tree. Run f5 is ``make THREADS=8 route`` at
+commit 649dfc5; its partition is byte for byte that of run f5a. Run e2 is
+the ECO revision on run f5's routed top, with WNS and hold from the ECO
+script's own extraction.
