@@ -123,3 +123,36 @@ The streams' own times were not taken, so it is not known which of them
 set the total. The negative checks joined CI after this run (commit
 90dd6d3), which adds about 8 minutes of work to the flow stream's last
 lane. CI on a quiet machine has not been timed.
+
+Run C8
+------
+
+CI run C8 is ``.ci/run`` on a clean clone of commit 35aaa85 with an empty
+home folder, started beside the rebuild of run f5's layouts and then beside
+both levels' whole sign-off runs. It failed after 34 minutes 57 seconds, on
+two items:
+
+* ``make negative-checks``: the proof on the partition's netlist with its
+  first AND2x2 made an OR2x2 gave no answer (exit 2) within its 300 s,
+  where the negative check needs a found difference
+  (``runs/tests_mutants.rst``, section "The negative equivalence check on
+  run f5"). Commit 059c602 moves that check's fault to an output port.
+* The scan shift of the top and the top's target check: the simulator build
+  (``Verilator threw signal 9``) and the target check's timing run (exit
+  137) were ended by the machine's out-of-memory killer, when the two
+  sign-off runs, CI and a second proof together used all 47 GB. The same
+  shortage ended the top's first sign-off run of run f5, which was started
+  again. The partition's target check and scan shift passed.
+
+Every other stream and check of C8 passed. Its time was not taken on a
+quiet machine either.
+
+Run C9
+------
+
+CI run C9 is ``.ci/run`` on a clean clone of commit 0e72ccc, which plants
+the negative equivalence check's fault at an output port, with an empty
+home folder, on the machine with nothing else running. It passed in 29
+minutes 54 seconds (1,794 s). The mutant runs ended last among the
+function streams, 20 and 22 minutes in; the negative equivalence check
+found its planted fault in 114 s. Every check of every stream passed.
