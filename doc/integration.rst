@@ -25,7 +25,7 @@ Hand-off views
 ``make handoff`` builds the views of both revisions from their routed
 databases into ``build/handoff/base`` and ``build/handoff/eco``. Nothing
 in these folders is kept in the repository. ``make handoff-base`` builds
-the base revision alone. The views of run f4 (base) and run e1 (ECO) were
+the base revision alone. The views of run f5 (base) and run e2 (ECO) were
 built this way, and each revision's set takes about 1.7 GB.
 
 =================================== ==========================================================
@@ -137,7 +137,7 @@ ring_clk   100 MHz      100 MHz       the ring node; asynchronous to ``clk``
 
 The two clocks need no phase relation. The block builds its own trees,
 and each budget below counts from the mean arrival at the block's own
-registers. In run f3 that mean was 305.4 ps after the ``clk`` port at SS.
+registers. In run f5 that mean was 305.0 ps after the ``clk`` port at SS.
 The timing models carry the insertion delay of the layout they came from,
 so you balance your tree to the model's clock arcs and not to this figure.
 
@@ -246,18 +246,18 @@ The specification allows 3% of static IR drop on each rail, measured from
 the bumps. The drops of the levels add, so the 3% is shared out:
 
 ================ ========== ==============================================================
-level            IR share   measured at sign-off, run f3
+level            IR share   measured at sign-off, run f5
 ================ ========== ==============================================================
-``xbar_sched``   2.0%       VDD 0.91%, VSS 1.88% (at counter macro 0), with the partition's
+``xbar_sched``   2.0%       VDD 0.91%, VSS 1.89% (at counter macro 0), with the partition's
                             current included
-``merge_engine`` 1.0%       VDD 0.24%, VSS 0.23%
+``merge_engine`` 1.0%       VDD 0.20%, VSS 0.20%
 ================ ========== ==============================================================
 
 The whole 3% is spent inside the block. Any drop in your package, bumps and
 chip grid up to the block's M9 straps comes on top of it. Sign-off analysed
 power on the testbench's sustained workload at TT, with each counter macro
-counted at 1.5 mW, and gave 51.4 mW for the block with the partition in
-run f3.
+counted at 1.5 mW, and gave 51.1 mW for the block with the partition in
+run f5.
 
 Register ring
 -------------
@@ -346,11 +346,11 @@ What the chip must provide
 What was not checked
 --------------------
 
-* The design is not signed off. Run f3 signed off the partition (SIGNOFF
-  PASS) but not the top, whose electrical check failed on an input port
-  with no buffer. Run f4, whose layout keeps a buffer on every port, and
-  the ECO revision (run e1) have had no whole sign-off yet. The top's
-  utilization over the L stays below the planned 56%.
+* The design is not signed off on its die area. In run f5 the partition
+  gives SIGNOFF PASS, and the top and the ECO revision (run e2) give
+  SIGNOFF OPEN, with every check passed but the die area goal (83,397 um2
+  against 63,600 um2), which is listed as pending. The top's utilization
+  over the L stays below the planned 56%.
 * The static IR drop rests on the assumed bump array, not on the chip's
   bump map. Dynamic drop was not analysed, and neither was
   electromigration, for which the kit gives no current limits.
@@ -361,7 +361,7 @@ What was not checked
   the block's sign-off and in flat timing, not in a model.
 * Sign-off does not compare a timing model with its layout. Flat timing of
   both routed levels is the project's own check (``make flat-timing``),
-  and it passed in run f3.
+  and it passed in run f5.
 * The hand-off views themselves were not read into a chip-level design.
   Flat timing of the hand-off netlists and SPEF ran in functional mode at
   SS only. An SDC written out by the timer from the routed top, with the

@@ -243,34 +243,36 @@ Results
 
 The specification allows 150 cells added or resized and 2% of cells moved,
 divided between the levels. The partition is not touched, so the top's
-counts are the ECO's. The figures below are from run e1, the ECO on the
-routed top of run f4 (``runs/eco_revision.rst`` has the commands and the
-report lines):
+counts are the ECO's. The figures below are from run e2, the ECO on the
+routed top of run f5 (``runs/fourth_full_pass.rst`` has the report lines;
+run e1, on run f4, is in ``runs/eco_revision.rst``):
 
 ======================= ======== ==========================================
-figure                  run e1   limit
+figure                  run e2   limit
 ======================= ======== ==========================================
 cells_added             25       added and resized together at most 150
 cells_resized           0
 cells_removed           3
 cells_moved             0        2% of the synthesized cells
+nets_rerouted           74
 ======================= ======== ==========================================
 
 The routed ECO netlist was proved equal to the patched RTL (``make
 eco-equiv``), the router left no violation, and the GDS was written. On
-OpenROAD's extraction the worst setup slack of the top is +28.08 ps (run
-f4's router gave +28.07 ps). The worst hold slack is +6.80 ps, on the new
-scan link into ``u_config_regs.input_enable[17]``, against +10.21 ps in run
-f4. The new data paths have at least +163.7 ps of setup and +27.0 ps of
-hold slack. The port registers stay within 7.6 ps of their mean clock
-arrival at SS and 9.0 ps at FF (``make eco-check-targets``), as in run f4.
-The scan shift passes through all 12 chains of the routed ECO netlist
-(``make eco-scan-shift``), and the four new flops are on chain 7 (1,224
-flops).
+OpenROAD's extraction in the ECO script the worst setup slack of the top
+is -1.02 ps (run f5's router gave +0.05 ps) and the worst hold slack
++7.69 ps. The port registers stay within 15.1 ps of their mean clock
+arrival at SS and 7.9 ps at FF (``make eco-check-targets``), as in run f5.
+The scan shift passes through every chain of the routed ECO netlist
+(``make eco-scan-shift``).
 
-Sign-off's slack and electrical checks pass on the ECO layout, with
-+36.7 ps of setup and +5.1 ps of hold at worst, and its frozen check and
-the ECO's two goals pass.
+The whole sign-off of the ECO revision (``signoff run
+signoff/xbar_sched_eco.toml --record``, commit 25126ce) gives SIGNOFF OPEN:
+29 checks pass, and the goals check is open on the die area alone, the
+base's frozen outline, which ``signoff/pending`` lists. Its extraction
+gives +23.4 ps of setup and +7.2 ps of hold at worst, the frozen check
+passes with the clock tree, ports, pins, outline and placement unchanged,
+and the ECO's two goals pass.
 
 In the patched copy the 12 bench runs of its ``design.json`` pass in
 Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL
