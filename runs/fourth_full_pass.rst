@@ -322,7 +322,7 @@ Not run
 
 * ``make signoff`` as one command; its parts were run one by one as above.
 * ``signoff run --release`` on any configuration: a run on the partition
-  was started and stopped at once, for want of time in the session.
+  was started and stopped at once, for want of time before this record.
 * Further DRC draws of the top beyond seed 2, and of the ECO revision.
 * The negative equivalence check with the deep gate fault (``make
   equiv-negative-gate``) again on a quiet machine; its 900 s run lost a
