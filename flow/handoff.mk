@@ -102,12 +102,15 @@ signoff-levels: macro-power-view
 	exit $$status
 
 # Sign-off's DRC samples windows of each die: draw others with further seeds, and count the distinct
-# windows over these runs and the whole run's own draw in build/signoff/LEVEL/drc
+# windows over these runs and the whole run's own draw in build/signoff/NAME/drc, where NAME is
+# the configuration's (xbar_sched-eco for signoff/xbar_sched_eco.toml)
 DRC_SEEDS ?= 2 3 4 5 6
 DRC_JOBS ?= 3
-.PHONY: drc-seeds-merge_engine drc-seeds-xbar_sched
-drc-seeds-%:
-	@mkdir -p build/signoff; status=0; folders="build/signoff/$*/drc"; \
+# A static pattern rule, since make searches no implicit rule for a phony target
+DRC_SEED_TARGETS = drc-seeds-merge_engine drc-seeds-xbar_sched drc-seeds-xbar_sched_eco
+.PHONY: $(DRC_SEED_TARGETS)
+$(DRC_SEED_TARGETS): drc-seeds-%:
+	@mkdir -p build/signoff; status=0; folders="build/signoff/$(subst _eco,-eco,$*)/drc"; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/$*-drc-s$$seed \
 	    > build/signoff/$*-drc-s$$seed.log 2>&1; \
