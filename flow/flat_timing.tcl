@@ -36,6 +36,16 @@ foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_NETLIST
 }
 set partition u_merge
 set name ${mode}_$corner
+# MACRO_FACTOR, for an analysis outside sign-off, times the counter macro's delay arcs (its read
+# time) at that many times its typical view, in place of the constraints' late derate of 1.1
+set factor ""
+if {[info exists ::env(MACRO_FACTOR)] && $::env(MACRO_FACTOR) ne ""} {
+    set factor $::env(MACRO_FACTOR)
+    if {![string is double -strict $factor] || $factor < 1.0 || $factor > 3.0} {
+        fail "MACRO_FACTOR is a factor from 1 to 3, not $factor"
+    }
+    append name _macro$factor
+}
 file mkdir $::env(OUT)
 say "$mode mode at $corner"
 
@@ -137,6 +147,14 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 say "read $sdc"
+if {$factor ne ""} {
+    set macros [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_32x46"]
+    if {[llength $macros] == 0} {
+        fail "no counter macro to derate"
+    }
+    set_timing_derate -late $factor -cell_delay [get_lib_cells */fakeregfile_32x46]
+    say "[llength $macros] counter macros, their delay arcs at $factor times the typical view"
+}
 
 # Read the parasitics again, since the timer keeps each net's reduced model from the first arrival
 # that the SDC asked for, before its loads were set
@@ -215,6 +233,38 @@ foreach check {setup hold} delay {max min} {
             report_checks -path_delay $delay -from $start -to $stop -format full_clock_expanded -digits 1 >> $report
         }
     }
+}
+
+# The worst setup paths from the counter macros' read clocks
+if {$factor ne ""} {
+    set from_macros [find_timing_paths -from $macros -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $from_macros]} {
+        fail "no setup paths from the counter macros"
+    }
+    # Take what the paths give before any report, since a report frees them
+    set macro_worst [get_property [lindex $from_macros 0] slack]
+    set macro_failing 0
+    set macro_shown {}
+    foreach end $from_macros {
+        if {[get_property $end slack] < 0} {
+            incr macro_failing
+        }
+        if {[llength $macro_shown] < 3} {
+            lappend macro_shown [list [get_property $end startpoint] [get_property $end endpoint]]
+        }
+    }
+    set file [open $report a]
+    puts $file "\n==== $mode $corner setup from the counter macros at $factor times typical:\
+        [ns $macro_worst] ns, $macro_failing of [llength $from_macros] endpoints failing\n"
+    close $file
+    set macro_endpoints [llength $from_macros]
+    foreach pair $macro_shown {
+        lassign $pair start stop
+        report_checks -path_delay max -from $start -to $stop -format full_clock_expanded -digits 1 >> $report
+    }
+    puts [format "MACRO %s %s factor %s setup from the macros %s ns, %d of %d endpoints failing" \
+        $mode $corner $factor [ns $macro_worst] $macro_failing $macro_endpoints]
 }
 
 # Sum up in one line

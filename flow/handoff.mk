@@ -79,7 +79,8 @@ signoff:
 signoff-build: route views-merge_engine macro-power-view eco-layout eco-synth eco-design
 
 # The project's own checks of both revisions
-signoff-own: power-sources-check check-floorplan check-targets scan-shift x-check flat-timing eco-scan-shift eco-check-targets
+signoff-own: power-sources-check check-floorplan check-targets scan-shift x-check flat-timing eco-scan-shift eco-check-targets \
+	macro-read-time
 
 # The committed feed points must be those of this floorplan
 power-sources-check: floorplan-xbar_sched
