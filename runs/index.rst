@@ -49,6 +49,9 @@ m1   both levels  bench, mutants not run not run   not run  none   not run   non
 C7   both levels  GDS            +28.1   0.0       +10.2    216    0         299.6 x 278.4             ``ci_time.rst``
 C8   both levels  GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``ci_time.rst``
 C9   both levels  GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``ci_time.rst``
+r1   merge_engine GDS            +11.9   0.0       +12.5    0      0         124.6 x 186.0             ``release_1_0.rst``
+r1   xbar_sched   GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``release_1_0.rst``
+r1   xbar_sched   ECO, GDS       -1.0    not read  +7.7     none   0         299.6 x 278.4             ``release_1_0.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
 
 Run m1 is sign-off's bench and mutant checks of both levels with the
@@ -85,3 +88,8 @@ violations on the scan enable's tree. Run f5 is ``make THREADS=8 route`` at
 commit 649dfc5; its partition is byte for byte that of run f5a. Run e2 is
 the ECO revision on run f5's routed top, with WNS and hold from the ECO
 script's own extraction.
+
+Run r1 is ``make signoff`` at commit 42eab02 in a fresh clone with an empty
+build folder, the run of release 1.0. Its stage folders, routed databases
+and GDS are byte for byte those of runs f5 and e2, so its router figures
+are theirs; its sign-off figures are in ``release_1_0.rst``.
