@@ -308,7 +308,9 @@ edge and the partition's west and south edges, and the IR share.
      - medium
      - None: the kit's macro has a typical view only, and sign-off's
        derate is the specification's. Listed as a weakness in the README.
-     - Not run: flat timing with the read time at 1.3 and 1.5 times
+     - Run r1 (``make macro-read-time``): flat at SS, +1.6 ps at 1.3
+       times typical and -42.0 ps at 1.5, on both revisions; listed in the
+       README
    * - R30
      - The 3 um keep-out along the partition's pins covers its west and
        south edges, not the foot of its east edge, which has pins too.

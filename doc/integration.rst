@@ -25,8 +25,9 @@ Hand-off views
 ``make handoff`` builds the views of both revisions from their routed
 databases into ``build/handoff/base`` and ``build/handoff/eco``. Nothing
 in these folders is kept in the repository. ``make handoff-base`` builds
-the base revision alone. The views of run f5 (base) and run e2 (ECO) were
-built this way, and each revision's set takes about 1.7 GB.
+the base revision alone. The views of release 1.0 were built this way
+from run r1's build at commit 42eab02 (the layouts of run f5 and run e2),
+and each revision's set takes about 1.7 GB.
 
 =================================== ==========================================================
 file                                contents
@@ -47,6 +48,7 @@ file                                contents
 ``_ss.spef`` and so on              level
 ``manifest.txt``                    the routed folders and commit that the views came from,
                                     and a checksum of each file
+``logs/``                           the log of each view-writing session
 =================================== ==========================================================
 
 The kit gives one set of extraction rules, so the three SPEF files of a
@@ -137,7 +139,7 @@ ring_clk   100 MHz      100 MHz       the ring node; asynchronous to ``clk``
 
 The two clocks need no phase relation. The block builds its own trees,
 and each budget below counts from the mean arrival at the block's own
-registers. In run f5 that mean was 305.0 ps after the ``clk`` port at SS.
+registers. In run r1 that mean was 305.0 ps after the ``clk`` port at SS.
 The timing models carry the insertion delay of the layout they came from,
 so you balance your tree to the model's clock arcs and not to this figure.
 
@@ -246,7 +248,7 @@ The specification allows 3% of static IR drop on each rail, measured from
 the bumps. The drops of the levels add, so the 3% is shared out:
 
 ================ ========== ==============================================================
-level            IR share   measured at sign-off, run f5
+level            IR share   measured at sign-off, run r1
 ================ ========== ==============================================================
 ``xbar_sched``   2.0%       VDD 0.91%, VSS 1.89% (at counter macro 0), with the partition's
                             current included
@@ -257,7 +259,7 @@ The whole 3% is spent inside the block. Any drop in your package, bumps and
 chip grid up to the block's M9 straps comes on top of it. Sign-off analysed
 power on the testbench's sustained workload at TT, with each counter macro
 counted at 1.5 mW, and gave 51.1 mW for the block with the partition in
-run f5.
+run r1.
 
 Register ring
 -------------
@@ -346,8 +348,8 @@ What the chip must provide
 What was not checked
 --------------------
 
-* The design is not signed off on its die area. In run f5 the partition
-  gives SIGNOFF PASS, and the top and the ECO revision (run e2) give
+* The design is not signed off on its die area. In run r1 (release 1.0)
+  the partition gives SIGNOFF PASS, and the top and the ECO revision give
   SIGNOFF OPEN, with every check passed but the die area goal (83,397 um2
   against 63,600 um2), which is listed as pending. The top's utilization
   over the L stays below the planned 56%.
@@ -361,7 +363,7 @@ What was not checked
   the block's sign-off and in flat timing, not in a model.
 * Sign-off does not compare a timing model with its layout. Flat timing of
   both routed levels is the project's own check (``make flat-timing``),
-  and it passed in run f5.
+  and it passed in run r1.
 * The hand-off views themselves were not read into a chip-level design.
   Flat timing of the hand-off netlists and SPEF ran in functional mode at
   SS only. An SDC written out by the timer from the routed top, with the
@@ -369,4 +371,21 @@ What was not checked
   hand-off carries the constraint files themselves.
 * The counter macros are the kit's placeholder register files, with a
   typical timing view only and no layout of their own, so every figure
-  that rests on them is an estimate.
+  that rests on them is an estimate. The closure assumed a read time of
+  240 ps at SS (the typical 218 ps with the constraints' 10% derate). The
+  table gives flat timing of both revisions at SS in functional mode with
+  other read times (run r1, ``make macro-read-time``).
+
+  ============ =========== =========================================
+  read time    factor      worst setup from the macros, both revisions
+  ============ =========== =========================================
+  240 ps       1.1         met (sign-off: +23.4 ps over the whole top)
+  283 ps       1.3         +1.6 ps
+  327 ps       1.5         -42.0 ps, 280 endpoints (281 in the ECO
+                           revision)
+  ============ =========== =========================================
+
+  The paths that fail run inside each counter unit, from the macro's read
+  data to its parity check and to the write word of the read-modify-write.
+  If your macro's slow-corner read is above about 285 ps, these paths do
+  not close at 1.175 GHz as built.

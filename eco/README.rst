@@ -274,6 +274,12 @@ gives +23.4 ps of setup and +7.2 ps of hold at worst, the frozen check
 passes with the clock tree, ports, pins, outline and placement unchanged,
 and the ECO's two goals pass.
 
+Run r1, ``make signoff`` at commit 42eab02 from a clean checkout (release
+1.0, ``runs/release_1_0.rst``), rebuilt the ECO revision byte for byte as
+run e2 and gave the same verdict and figures. Its scan shift and target
+checks passed again, and its release-bar run gives SIGNOFF FAIL on the die
+area goal alone (30 checks pass).
+
 In the patched copy the 12 bench runs of its ``design.json`` pass in
 Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL
 built at revision 0.
