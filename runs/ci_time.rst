@@ -156,3 +156,12 @@ home folder, on the machine with nothing else running. It passed in 29
 minutes 54 seconds (1,794 s). The mutant runs ended last among the
 function streams, 20 and 22 minutes in; the negative equivalence check
 found its planted fault in 114 s. Every check of every stream passed.
+
+Run C10
+-------
+
+CI run C10 is ``.ci/run`` on a clean clone of commit d56f3b5 (release 1.0
+and its records) with an empty home folder, started right after run r1's
+release bars and DRC draws had ended and with nothing else running. It
+passed in 37 min 37 s, the negative checks included. Its time was not
+studied further, and it is over the 30-minute aim.
