@@ -71,7 +71,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {*.access_write*
 # The acknowledge and the ready level enter two-flop synchronizers in the ring domain.
 set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage* *u_core_ready_sync.first_stage*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage* *u_core_ready_sync.first_stage*}]
-# Read data and status are held by the core from its acknowledge until the request falls, and the
-# ring node takes them only after the synchronized acknowledge.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*.held_data* *.held_status* *.held_valid*}]
-set_false_path -hold -from [get_clocks clk] -to [get_cells {*.held_data* *.held_status* *.held_valid*}]
+# Read data and status are held by the core from its acknowledge until its next answer, and a
+# core reset leaves them, so the ring node takes them whole, and only after the synchronized
+# acknowledge.
+set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*.held_data* *.held_status*}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {*.held_data* *.held_status*}]

@@ -95,8 +95,10 @@ proc clock_leaves {flops} {
 }
 
 # Find the registers of the configuration and of the slot's copy, and their clock leaves
+# The slot's copy of the iteration count is unread with one iteration built, so synthesis removes
+# it; the input enables beside it are loaded on the same gated clock.
 set control_flops [lmap index {0 1 2} { find_one "u_config_regs.control_iterations\\\[$index\\\]*" }]
-set slot_flops [lmap index {0 1 2} { find_one "u_req_rx.slot_iterations\\\[$index\\\]*" }]
+set slot_flops [lmap index {0 1 2} { find_one "u_req_rx.slot_en_in\\\[$index\\\]*" }]
 set control_leaves [clock_leaves $control_flops]
 set slot_leaves [clock_leaves $slot_flops]
 
@@ -237,7 +239,7 @@ set slot_qn {}
 set slot_new {}
 foreach bit {0 1} {
     set qn [add_net eco_slot_threshold_n_$bit]
-    regsub {iterations\\\[0\\\]} $slot_name "threshold\\\[$bit\\\]" name
+    regsub {en_in\\\[0\\\]} $slot_name "threshold\\\[$bit\\\]" name
     lappend slot_new [add_cell SDFHx1_ASAP7_75t_R $name \
         [list CLK [lindex $slot_leaves 0] D [lindex $control_value $bit] QN $qn SE $scan_enable SI $qn]]
     set far [add_net eco_slot_threshold_far_$bit]
@@ -506,25 +508,34 @@ puts "eco: [llength $links] links between scan flops"
 
 # Link each new flop into a chain on clk, between the two neighbours whose link it lengthens least,
 # and take its scan enable from the first of them
+# A link whose two flops hang on the new flop's own clock leaf comes first, then one whose second
+# flop does. A neighbour on another leaf can be clocked later than the new flop by more than the
+# shift path's delay, which missed hold at the fast corner.
 foreach flop $new_flops {
     set place [$flop getLocation]
+    set leaf [pin_net $flop CLK]
     set ranked {}
     foreach link $links {
         lassign $link previous next
         set detour [expr {[distance [$previous getLocation] $place] + [distance $place [$next getLocation]] \
                           - [distance [$previous getLocation] [$next getLocation]]}]
-        lappend ranked [list $detour $previous $next]
+        set shared [expr {([pin_net $next CLK] eq $leaf) + ([pin_net $previous CLK] eq $leaf)}]
+        lappend ranked [list $detour $previous $next $shared]
     }
     set chosen ""
-    foreach entry [lsort -integer -index 0 $ranked] {
-        lassign $entry detour previous next
-        if {[clock_port [$previous findITerm CLK]] eq "clk" && [clock_port [$next findITerm CLK]] eq "clk"} {
-            set chosen $entry
-            break
+    foreach wanted {2 1 0} {
+        foreach entry [lsort -integer -index 0 $ranked] {
+            lassign $entry detour previous next shared
+            if {$shared < $wanted || ($wanted == 1 && [pin_net $next CLK] ne $leaf)} continue
+            if {[clock_port [$previous findITerm CLK]] eq "clk" && [clock_port [$next findITerm CLK]] eq "clk"} {
+                set chosen $entry
+                break
+            }
         }
+        if {$chosen ne ""} break
     }
     if {$chosen eq ""} { fail "no scan chain link on clk for [$flop getName]" }
-    lassign $chosen detour previous next
+    lassign $chosen detour previous next shared
     set si [$flop findITerm SI]
     $si disconnect
     $si connect [pin_net $previous QN]
@@ -536,8 +547,8 @@ foreach flop $new_flops {
     $shift connect [pin_net $previous SE]
     set index [lsearch -exact $links [list $previous $next]]
     set links [lreplace $links $index $index [list $previous $flop] [list $flop $next]]
-    puts [format "eco: chain %s -> %s -> %s, %.1f um longer" [$previous getName] [$flop getName] \
-              [$next getName] [expr {$detour / double($microns)}]]
+    puts [format "eco: chain %s -> %s -> %s, %.1f um longer, %d of the two on its clock leaf" [$previous getName] \
+              [$flop getName] [$next getName] [expr {$detour / double($microns)}] $shared]
 }
 
 # Take out the fill around the new cells of a routed layout to give them room

@@ -84,9 +84,11 @@ module config_regs (
   logic [32:0] drop_sum;
 
   // Synchronize the ring node's request
+  // Never reset, so that the access machine sees the real request from the
+  // first cycle after a core reset.
   sync_cell u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .data_in(transfer_request),
     .data_out(request_sync)
   );
@@ -131,17 +133,18 @@ module config_regs (
   end
 
   // Serve the access
-  // An access while the core is zeroing is acknowledged with an error and
-  // changes nothing, which also retires a request left over from before a
-  // core reset. A readback whose request falls first, after a ring reset,
-  // is finished without an acknowledge, so that it cannot answer the node's
+  // Reset leaves the machine waiting for the request to fall, as after an
+  // acknowledge. A request left over from before a core reset may already
+  // have its answer, which the node may still be loading, so it gets no
+  // second one. The node drops it when it sees the core not ready. An access
+  // while the core is zeroing is acknowledged with an error and changes
+  // nothing. A readback whose request falls first, after a ring reset, is
+  // finished without an acknowledge, so that it cannot answer the node's
   // next request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= ACKNOWLEDGE;
       transfer_acknowledge <= 1'b0;
-      transfer_read_data <= 32'd0;
-      transfer_status <= 3'd0;
       readback_request <= 1'b0;
     end else begin
       case (state)
@@ -157,8 +160,6 @@ module config_regs (
           end else begin
             state <= ACKNOWLEDGE;
             transfer_acknowledge <= 1'b1;
-            transfer_read_data <= (ready && !access_write) ? register_value : 32'd0;
-            transfer_status <= (ready && address_known) ? STATUS_DONE : STATUS_ERROR;
           end
         end
         READBACK: begin
@@ -166,8 +167,6 @@ module config_regs (
             state <= ACKNOWLEDGE;
             readback_request <= 1'b0;
             transfer_acknowledge <= 1'b1;
-            transfer_read_data <= {readback_parity_error, 11'd0, readback_count};
-            transfer_status <= STATUS_DONE;
           end else if (!request_sync) begin
             state <= DRAIN;
           end
@@ -185,6 +184,20 @@ module config_regs (
           end
         end
       endcase
+    end
+  end
+
+  // Load the answer with its acknowledge
+  // These are left out of the core reset. The ring node may be loading them
+  // under its synchronized acknowledge when a reset clears that, and must
+  // then find the whole answer.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == DECODE) && !(ready && !access_write && address_is_counter)) begin
+      transfer_read_data <= (ready && !access_write) ? register_value : 32'd0;
+      transfer_status <= (ready && address_known) ? STATUS_DONE : STATUS_ERROR;
+    end else if (rst_n && (state == READBACK) && readback_done) begin
+      transfer_read_data <= {readback_parity_error, 11'd0, readback_count};
+      transfer_status <= STATUS_DONE;
     end
   end
 

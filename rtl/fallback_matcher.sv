@@ -80,11 +80,13 @@ module fallback_matcher #(
       assign output_input_before = g_iteration[k - 1].output_input_after;
     end
 
+    // Run the first iteration whatever the count
+    // A count of 0 would leave a cell that is no arrival, completion or S edge ungranted for good.
     rga_iteration u_iteration (
       .clk             (clk),
       .scan_en         (scan_en),
       .grant_load      (slot_live[13 + 2*k]),
-      .active          (slot_iterations >= 3'(k)),
+      .active          ((k == 1) || (slot_iterations >= 3'(k))),
       .nonempty_map    (nonempty_map),
       .input_open      (input_open),
       .output_open     (output_open),

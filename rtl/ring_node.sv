@@ -41,8 +41,12 @@ module ring_node (
   logic acknowledge_sync;
   logic core_ready_sync;
 
+  logic [15:0] valid_history;
+  logic ring_quiet;
+  logic reframe;
   logic word_is_data;
   logic respond_next;
+  logic data_expected;
 
   logic held_valid;
   logic [15:0] held_address;
@@ -83,15 +87,30 @@ module ring_node (
     .data_out(core_ready_sync)
   );
 
+  // Track the ring's idle cycles
+  // This history is never reset, so that a reset does not read as idle ring.
+  always_ff @(posedge ring_clk) begin
+    valid_history <= {valid_history[14:0], ring_in_valid};
+  end
+
+  assign ring_quiet = ~|valid_history;
+
+  // Find the frame boundary again only in reset
+  // Words are counted through a ring reset, since the ring keeps its framing. After 16 idle
+  // cycles in reset no frame can be in flight, which sets the count at power-up.
+  assign reframe = ~ring_rst_n & ring_quiet;
+  assign data_expected = word_is_data & ~reframe;
+
   // Split the incoming word
-  assign in_header = ring_in_valid & ~word_is_data;
-  assign in_data_word = ring_in_valid & word_is_data;
+  assign in_header = ring_in_valid & ~data_expected;
+  assign in_data_word = ring_in_valid & data_expected;
   assign in_op = ring_in_data[31:30];
   assign in_node = ring_in_data[29:24];
   assign in_status = ring_in_data[23:20];
   assign in_address = ring_in_data[15:0];
 
   assign addressed = in_header
+                   & ring_rst_n
                    & (in_node == NODE_ADDRESS)
                    & (in_status == STATUS_NONE)
                    & ((in_op == OP_WRITE) | (in_op == OP_READ));
@@ -137,25 +156,21 @@ module ring_node (
     end
   end
 
-  // Pass every word on one cycle later
+  // Pass every word on one cycle later, in reset too
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= 32'd0;
-    end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_data <= out_word;
-    end
+    ring_out_valid <= ring_in_valid;
+    ring_out_data <= out_word;
   end
 
   // Count header and data words
+  // A read answered done before a reset still gets its data word.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_in_valid) begin
+      word_is_data <= ~data_expected;
+      respond_next <= take_held & (held_status == STATUS_DONE[2:0]);
+    end else if (reframe) begin
       word_is_data <= 1'b0;
       respond_next <= 1'b0;
-    end else if (ring_in_valid) begin
-      word_is_data <= ~word_is_data;
-      respond_next <= take_held & (held_status == STATUS_DONE[2:0]);
     end
   end
 
@@ -223,24 +238,24 @@ module ring_node (
 
   // Hold the data of a finished read
   // A write to the held address drops the data too, so that a read after
-  // the write never returns the value from before it. A core reset clears
-  // the status before the node sees the acknowledge fall, so a zero status
-  // is not held, and the read is served again.
+  // the write never returns the value from before it. A ring reset drops
+  // the data but keeps the word, which a read answered before it may still
+  // be waiting to send.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      held_valid <= 1'b0;
-      held_address <= 16'd0;
-      held_data <= 32'd0;
-      held_status <= 3'd0;
-    end else if (!core_ready_sync) begin
+    if (!ring_rst_n || !core_ready_sync) begin
       held_valid <= 1'b0;
     end else if ((state == REQUEST) && acknowledge_sync && !transfer_write) begin
-      held_valid <= (transfer_status != 3'd0);
+      held_valid <= 1'b1;
+    end else if (take_held || (start_transfer && ((in_op == OP_READ) || held_match))) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && core_ready_sync && (state == REQUEST) && acknowledge_sync && !transfer_write) begin
       held_address <= transfer_address;
       held_data <= transfer_read_data;
       held_status <= transfer_status;
-    end else if (take_held || (start_transfer && ((in_op == OP_READ) || held_match))) begin
-      held_valid <= 1'b0;
     end
   end
 

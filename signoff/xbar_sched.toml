@@ -75,8 +75,8 @@ reason = "core reset, asserted asynchronously and released through reset_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.transfer_status", "u_config_regs.transfer_read_data"]
-to = ["u_ring_node.held_status", "u_ring_node.held_valid", "u_ring_node.held_data"]
-reason = "read data and status are held by the core from its acknowledge until the request falls, and the ring node loads them only after the synchronized acknowledge"
+to = ["u_ring_node.held_status", "u_ring_node.held_data"]
+reason = "read data and status are held by the core from its acknowledge until its next answer and are not cleared by a core reset, and the ring node loads them only while the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"

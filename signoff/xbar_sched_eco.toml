@@ -83,8 +83,8 @@ reason = "core reset, asserted asynchronously and released through reset_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.transfer_status", "u_config_regs.transfer_read_data"]
-to = ["u_ring_node.held_status", "u_ring_node.held_valid", "u_ring_node.held_data"]
-reason = "read data and status are held by the core from its acknowledge until the request falls, and the ring node loads them only after the synchronized acknowledge"
+to = ["u_ring_node.held_status", "u_ring_node.held_data"]
+reason = "read data and status are held by the core from its acknowledge until its next answer and are not cleared by a core reset, and the ring node loads them only while the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -126,8 +126,8 @@ except = [
     "u_req_rx.slot_threshold[1]$_DFF_P_",
     # Low ties of u_merge/sum_threshold[2:0], removed because the threshold decode drives those pins;
     # the first is from synthesis, the other two were split off by placement
-    "_172274_",
-    "u_merge_36086",
-    "u_merge_36087",
+    "_171763_",
+    "u_merge_35043",
+    "u_merge_35044",
 ]
 reason = "the four threshold flops join the gated clock leaves of CONTROL and of the slot's copy of the configuration, and the three low ties that held the partition's sum_threshold pins are removed, since the decode of the threshold now drives those pins"
