@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=hotspot",
       "+test=drain",
+      "+test=stranded",
       "+test=perm_change",
       "+test=reset_first",
       "+test=ring_phase",

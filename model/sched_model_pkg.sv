@@ -235,7 +235,8 @@ package sched_model_pkg;
       decided_permutation = permutation;
       decided_enable_in = en_in;
       decided_enable_out = en_out;
-      decided_iterations = iterations_run < 0 ? 0 :
+      // Run the first fallback iteration whatever the count
+      decided_iterations = iterations_run < 1 ? 1 :
                            (iterations_run > built_iterations ? built_iterations : iterations_run);
       slots_started++;
     endfunction

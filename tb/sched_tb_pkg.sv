@@ -72,7 +72,11 @@ package sched_tb_pkg;
     return REG_COUNTER + 16'(32 * input_port + output_port);
   endfunction
 
+  // A count of 0 runs one iteration, as 1 does
   function automatic int iterations_run(slot_config cfg);
+    if (cfg.control == 3'd0) begin
+      return 1;
+    end
     return (int'(cfg.control) < FALLBACK_ITERATIONS) ? int'(cfg.control) : FALLBACK_ITERATIONS;
   endfunction
 

@@ -56,6 +56,7 @@ module xbar_sched_tb;
   ring_driver ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
     .out_valid(ring_out_valid),
     .out_data(ring_out_data)
   );
@@ -929,6 +930,35 @@ module xbar_sched_tb;
     end
   endfunction
 
+  // Core answer under the node's synchronized acknowledge
+  logic answer_watched = 1'b0;
+  logic [31:0] watched_read_data = '0;
+  logic [2:0] watched_status = '0;
+  int answers_watched = 0;
+  int resets_under_acknowledge = 0;
+
+  // Hold the core's answer steady while the node's synchronized acknowledge is high
+  // A zero-delay simulation cannot show the node loading a mix of old and cleared bits, so this
+  // checks the condition for it instead: that nothing, a core reset included, changes
+  // transfer_read_data or transfer_status from the rise of acknowledge_sync until its fall.
+  always @(negedge clk) begin
+    if (dut.u_ring_node.acknowledge_sync !== 1'b1) begin
+      answer_watched = 1'b0;
+    end else if (!answer_watched) begin
+      answer_watched = 1'b1;
+      watched_read_data = dut.u_config_regs.transfer_read_data;
+      watched_status = dut.u_config_regs.transfer_status;
+      answers_watched++;
+    end else if (dut.u_config_regs.transfer_read_data !== watched_read_data ||
+                 dut.u_config_regs.transfer_status !== watched_status) begin
+      fail($sformatf("core answer 0x%08h status %0d changed to 0x%08h status %0d under the node's acknowledge",
+                     watched_read_data, watched_status, dut.u_config_regs.transfer_read_data,
+                     dut.u_config_regs.transfer_status));
+      watched_read_data = dut.u_config_regs.transfer_read_data;
+      watched_status = dut.u_config_regs.transfer_status;
+    end
+  end
+
   //--------------------------------------------------------------------
   // Negative-edge process: check the cycle's outputs, then drive its inputs
 
@@ -1066,10 +1096,12 @@ module xbar_sched_tb;
     fail("gnt_ready did not rise");
   endtask
 
+  // Hold the ring reset for 20 ring cycles with the ring idle, which the node needs at power-up
+  // to find the first header
   task automatic bring_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    wait_ring(2);
+    wait_ring(20);
     #1.7ns ring_rst_n = 1'b1;
     wait_cycles(4);
     #0.2ns rst_n = 1'b1;
@@ -1439,15 +1471,25 @@ module xbar_sched_tb;
     wait_ready(100);
   endtask
 
-  // Hold the ring reset from offset_ns after the next header is sampled
-  task automatic ring_reset_after_header(int offset_ns);
+  // Send a frame and cut it with a ring reset: the reset falls offset_ns after the edge that comes
+  // fall_edges after the one that samples the header, and is held for hold_cycles ring cycles
+  // The task returns at the second edge after the release, so that a frame queued then goes in at
+  // the first edge that the node answers, unless the cut frame's data word is still to come.
+  task automatic cut_frame(logic [31:0] header, logic [31:0] data, int gap, int fall_edges, int offset_ns,
+                           int hold_cycles, output int id);
+    while (ring.send_word.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    id = ring.queue_frame(header, data, gap, 0);
     do begin
       @(posedge ring_clk);
-    end while (ring.in_valid !== 1'b1);
+    end while (ring.in_valid !== 1'b1 || ring.driven_frame != id || !ring.driven_header);
+    repeat (fall_edges) @(posedge ring_clk);
     #(offset_ns * 1ns);
     ring_rst_n = 1'b0;
-    wait_ring(2);
+    wait_ring(hold_cycles);
     #1ns ring_rst_n = 1'b1;
+    wait_ring(2);
   endtask
 
   // Read one count right after a reset; the core's ready reaches the node
@@ -1541,9 +1583,14 @@ module xbar_sched_tb;
     check_status("after hotspot");
   endtask
 
-  task automatic run_drain();
-    bring_up();
-    inspect_cases = 1'b1;
+  // Send single cells, bursts and colliding traffic, and check that every cell is granted
+  task automatic drain_cases();
+    fallback_grants_seen = 0;
+    fallback_increments = 0;
+    fallback_increments_at_two = 0;
+    fallback_then_arrival = 0;
+    fallback_then_arrival_taken = 0;
+    fallback_from_next_request = 0;
 
     // Send single cells and short bursts to an idle switch
     for (int n = 0; n < 12; n++) begin
@@ -1625,7 +1672,95 @@ module xbar_sched_tb;
     for (int i = 0; i < PORTS; i++) begin
       check_count(i, (i + random.below(3)) % PORTS, 1'b1, "drained");
     end
+  endtask
+
+  task automatic run_drain();
+    bring_up();
+    inspect_cases = 1'b1;
+    note("fallback count 3");
+    drain_cases();
+
+    // Repeat with a count of 0, which runs one iteration
+    configure(REG_CONTROL, 32'd0, "CONTROL");
+    note("fallback count 0");
+    drain_cases();
     check_status("after drain");
+  endtask
+
+  // Queue cells that no arrival, completion or S edge reaches, with a fallback count of 0, and
+  // check that later slots grant them
+  task automatic run_stranded();
+    int a;
+    int b;
+    int queued;
+    int voqs [$];
+    bring_up();
+
+    // Abandon the slot of a lone cell
+    note("1A: CONTROL 0x00, 24>21 in a slot abandoned by a strobe in its c1");
+    configure(REG_CONTROL, 32'h00, "CONTROL");
+    wait_slots(1);
+    queue_by_train(add_request(no_requests(), 24, 21), 1, "1A");
+    wait_drained(1000, "1A");
+    expect_register(counter_address(24, 21), 32'd0, '1, "1A: count of 24>21");
+
+    // Send one cell with no strobe error under threshold codes 2 and 3, each case from a core
+    // reset so that no cell of an earlier case is left
+    for (int code = 2; code <= 3; code++) begin
+      a = random.below(PORTS);
+      b = (a + 1 + random.below(PORTS - 1)) % PORTS;
+      note($sformatf("1B: CONTROL 0x%02h, one cell %0d>%0d", code << 4, a, b));
+      core_reset_pulse(10);
+      wait_ring(3);
+      configure(REG_CONTROL, 32'(code << 4), "CONTROL");
+      wait_slots(4);
+      directed.push_back(add_request(no_requests(), a, b));
+      wait_directed();
+      wait_drained(1000, "1B");
+      expect_register(counter_address(a, b), 32'd0, '1, "1B: count");
+    end
+
+    // Stop a random backlog under threshold code 1
+    core_reset_pulse(10);
+    wait_ring(3);
+    configure(REG_CONTROL, 32'h10, "CONTROL");
+    traffic = TRAFFIC_UNIFORM;
+    spread = PORTS;
+    load_permille = 300 + random.below(401);
+    note($sformatf("1C: CONTROL 0x10, uniform requests at load %0.1f%% for 200 slots", load_permille / 10.0));
+    wait_slots(200);
+    traffic = TRAFFIC_IDLE;
+    wait_slots(3);
+    queued = 0;
+    for (int v = 0; v < 1024; v++) begin
+      if (accepted_high[v] > granted[v]) begin
+        queued += accepted_high[v] - granted[v];
+        voqs.push_back(v);
+      end
+    end
+    note($sformatf("1C: %0d cells queued on %0d VOQs when the requests stopped", queued, voqs.size()));
+    wait_drained(2000, "1C");
+
+    // Read back the counts that held cells, and hold the model's counts to zero
+    for (int k = 0; k < 16 && voqs.size() > 0; k++) begin
+      int pick;
+      pick = random.below(voqs.size());
+      expect_register(counter_address(voqs[pick] / 32, voqs[pick] % 32), 32'd0, '1, "1C: count");
+      voqs.delete(pick);
+    end
+    checks++;
+    if (model_checking && branches.size() > 0) begin
+      for (int v = 0; v < 1024; v++) begin
+        if (branches[0].model.count(v / 32, v % 32) != 0) begin
+          fail($sformatf("1C: model count of %0d>%0d is %0d after the drain", v / 32, v % 32,
+                         branches[0].model.count(v / 32, v % 32)));
+          break;
+        end
+      end
+    end else begin
+      fail("1C: trace comparison did not run through the drain");
+    end
+    check_status("after stranded cells");
   endtask
 
   task automatic run_perm_change();
@@ -1876,11 +2011,13 @@ module xbar_sched_tb;
 
   task automatic run_ring_phase();
     logic [7:0] phases_seen;
+    longint edge_cycles [$];
     int controls [8];
     longint slot0_c0;
     int disabled_output;
     phases_seen = '0;
-    // Change the iteration count down and up; with one iteration built only 0 differs
+    // Change the iteration count down and up; with one iteration built every value runs one, so
+    // only the enable writes change the slots
     if (FALLBACK_ITERATIONS > 1) begin
       controls = '{1, 3, 0, 2, 1, 3, 0, 3};
     end else begin
@@ -1921,15 +2058,24 @@ module xbar_sched_tb;
         end
       endcase
 
-      // Aim the header at phase k mod 8; it is sampled two ring cycles on
-      target = k % 8;
+      // Aim the header at phase k mod 8, moved on by two in the second eight writes so that the enable
+      // writes meet every phase too
+      // The header is sampled at the ring edge after the one it is queued at. Four ring cycles are
+      // 47 core cycles to within 0.01, so that edge's cycle follows from the edges four before.
+      target = (k + 2 * (k / 8)) % 8;
+      edge_cycles.delete();
       for (int tries = 0; tries < 64; tries++) begin
         @(posedge ring_clk);
-        #1ns;
-        if ((next_phase() + 23) % SLOT_CYCLES == target) begin
+        edge_cycles.push_back(cycle);
+        if (edge_cycles.size() > 5) begin
+          edge_cycles.delete(0);
+        end
+        if (edge_cycles.size() == 5 &&
+            (cycle + edge_cycles[1] - edge_cycles[0] - slot0_c0) % SLOT_CYCLES == target) begin
           break;
         end
       end
+      #1ns;
       header_cycle = -1;
       fork
         write_config(address, value, status);
@@ -1945,7 +2091,9 @@ module xbar_sched_tb;
         fail($sformatf("%s: write answered %0d", label, status));
       end
       header_phase = int'((header_cycle - slot0_c0) % SLOT_CYCLES);
-      phases_seen[header_phase] = 1'b1;
+      if (!config_equivalent(cfg_now, previous)) begin
+        phases_seen[header_phase] = 1'b1;
+      end
 
       // Let the trace comparison settle which slot took the new value
       wait_slots(10);
@@ -1969,7 +2117,8 @@ module xbar_sched_tb;
     end
     checks++;
     if (phases_seen != 8'hFF) begin
-      fail($sformatf("header phases covered 0x%02h, not all eight", phases_seen));
+      fail($sformatf("header phases of the writes that change the slots covered 0x%02h, not all eight",
+                     phases_seen));
     end
     traffic = TRAFFIC_IDLE;
     wait_drained(300, "ring_phase");
@@ -1977,6 +2126,16 @@ module xbar_sched_tb;
   endtask
 
   task automatic run_ring_reset();
+    int cut_reads_done;
+    int writes_landed;
+    int writes_dropped;
+    int first_answers_before;
+    int id;
+    int reads [6];
+    int done_answers;
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    logic lost;
     bring_up();
 
     // Build large counts on (i, 0) for inputs 0 to 15
@@ -1992,71 +2151,176 @@ module xbar_sched_tb;
     traffic = TRAFFIC_UNIFORM;
     load_permille = 600;
     spread = 8;
-    for (int k = 0; k < 11; k++) begin
+    cut_reads_done = 0;
+    writes_landed = 0;
+    writes_dropped = 0;
+    first_answers_before = ring.first_cycle_answers;
+    for (int k = 0; k < 20; k++) begin
+      int gap;
+      int fall_edges;
       int offset_ns;
-      int write_status;
+      int hold_cycles;
       logic [31:0] control;
+      logic [31:0] expected;
       logic [31:0] value;
       int status;
-      int read_status;
-      logic [31:0] read_value;
-      logic header_done;
-      offset_ns = 4 * k;
+      string label;
 
-      // Reset during a write
-      control = (cfg_now.control == 3'd3) ? 32'd7 : 32'd3;
-      write_status = -1;
-      fork
-        ring.write_register(REG_CONTROL, control, write_status);
-        ring_reset_after_header(offset_ns);
-      join
-      // A write whose header came back done and whose data word went out lands, even when
-      // the ring reset lost its answer
-      header_done = ring.answered && ring.answered_header[23:20] == STATUS_DONE && ring.frame_words_driven >= 2;
-      status = RING_LOST;
-      for (int attempt = 0; attempt < 8 && status != int'(STATUS_DONE); attempt++) begin
-        ring_read(REG_CONTROL, value, status);
-      end
-      checks++;
-      if (status != int'(STATUS_DONE)) begin
-        fail($sformatf("CONTROL read after ring reset answered %0d", status));
-      end else if (value != control && (value != 32'(cfg_now.control) || write_status == int'(STATUS_DONE) ||
-                                        header_done)) begin
-        fail($sformatf("CONTROL 0x%0h after a write of 0x%0h answered %0d and a ring reset %0d ns after it",
-                       value, control, write_status, offset_ns));
-      end else begin
-        note($sformatf("write answered %0d, header%s seen done, ring reset %0d ns after it: CONTROL %0d",
-                       write_status, header_done ? "" : " not", offset_ns, value));
-        cfg_now.control = value[2:0];
-      end
+      // Let the reset fall between the header and the data word, which comes during the reset
+      // or after it
+      gap = (7 * k) % 16;
+      case (k % 4)
+        0: fall_edges = gap;
+        1: fall_edges = (gap > 0) ? gap - 1 : 0;
+        2: fall_edges = 0;
+        default: fall_edges = gap / 2;
+      endcase
+      offset_ns = 2 + 2 * (k % 4);
+      hold_cycles = 2 + k % 2;
+      label = $sformatf("data word %0d idle cycles behind, reset %0d ns after edge %0d for %0d cycles", gap,
+                        offset_ns, fall_edges, hold_cycles);
 
-      // Reset during a readback
-      read_status = -1;
-      fork
-        ring.read_register(counter_address(k % 16, 0), read_value, read_status);
-        ring_reset_after_header(offset_ns);
-      join
-      read_count_after_reset(16 + k % 9, 10, $sformatf("first read after reset at %0d ns", offset_ns));
-      check_count(k % 16, 0, 1'b0, "second read after reset");
+      case (k % 5)
+        0: begin
+          // Cut a write of CONTROL, then read it in the first cycle
+          note($sformatf("write of CONTROL cut, %s", label));
+          control = (cfg_now.control == 3'd3) ? 32'd7 : 32'd3;
+          cut_frame(frame_header(OP_WRITE, REG_CONTROL), control, gap, fall_edges, offset_ns, hold_cycles, id);
+          ring_read(REG_CONTROL, value, status);
+          expected = ring.lands_of[id] ? control : 32'(cfg_now.control);
+          checks++;
+          if (status != int'(STATUS_DONE) || value != expected) begin
+            fail($sformatf("CONTROL read after a write of 0x%0h %s the core answered %0d with 0x%0h, expected 0x%0h",
+                           control, ring.lands_of[id] ? string'("handed to") : string'("kept from"), status, value,
+                           expected));
+          end
+          cfg_now.control = expected[2:0];
+          writes_landed += ring.lands_of[id];
+          writes_dropped += !ring.lands_of[id];
+        end
+        1: begin
+          // Cut a read of CONTROL answered from held data, then write CONTROL in the first cycle
+          note($sformatf("read of CONTROL answered done cut, %s", label));
+          ring.transact(frame_header(OP_READ, REG_CONTROL), 32'd0, answer_header, answer_data, lost);
+          wait_ring(12);
+          cut_frame(frame_header(OP_READ, REG_CONTROL), 32'd0, gap, fall_edges, offset_ns, hold_cycles, id);
+          control = (cfg_now.control == 3'd3) ? 32'd7 : 32'd3;
+          ring.write_register(REG_CONTROL, control, status);
+          checks++;
+          if (status != int'(STATUS_DONE) || !ring.lands_of[ring.last_frame]) begin
+            fail($sformatf("write of CONTROL after a ring reset answered %0d", status));
+          end
+          ring.wait_frame(id, answer_header, answer_data, lost);
+          checks++;
+          if (answer_header[31:30] == OP_RESPONSE) begin
+            cut_reads_done++;
+            if (answer_data != 32'(cfg_now.control)) begin
+              fail($sformatf("read of CONTROL cut by a ring reset answered done with 0x%08h, CONTROL was 0x%0h",
+                             answer_data, cfg_now.control));
+            end
+          end
+          cfg_now.control = control[2:0];
+          expect_register(REG_CONTROL, control, '1, "CONTROL after a write behind a ring reset");
+        end
+        2: begin
+          // Cut a write for node 0x2A, then read a count
+          note($sformatf("frame for node 0x2A cut, %s", label));
+          cut_frame({OP_WRITE, 6'h2A, 4'd0, 4'd0, 16'h0040}, 32'h5500_0002, gap, fall_edges, offset_ns, hold_cycles,
+                    id);
+          read_count_after_reset(16 + k % 9, 10, "first read after ring reset");
+        end
+        3: begin
+          // Cut a count read answered pending, then read ID and the count
+          note($sformatf("read of a count cut, %s", label));
+          cut_frame(frame_header(OP_READ, counter_address(k % 16, 0)), 32'd0, gap, fall_edges, offset_ns,
+                    hold_cycles, id);
+          expect_register(REG_ID, ID_VALUE, '1, "ID after a ring reset");
+          check_count(k % 16, 0, 1'b0, "count after a ring reset");
+        end
+        default: begin
+          // Cut a read for node 0x14, then read CONTROL
+          note($sformatf("frame for node 0x14 cut, %s", label));
+          cut_frame({OP_READ, 6'h14, 4'd0, 4'd0, REG_CONTROL}, 32'h1234_5678, gap, fall_edges, offset_ns,
+                    hold_cycles, id);
+          expect_register(REG_CONTROL, 32'(cfg_now.control), '1, "CONTROL after a ring reset");
+        end
+      endcase
+    end
+    note($sformatf("%0d accesses answered in the first cycle after a ring reset, %0d cut reads answered done",
+                   ring.first_cycle_answers - first_answers_before, cut_reads_done));
+    note($sformatf("%0d cut writes handed to the core, %0d dropped", writes_landed, writes_dropped));
+    checks++;
+    if (ring.first_cycle_answers - first_answers_before < 8 || cut_reads_done < 2 || writes_landed == 0 ||
+        writes_dropped == 0) begin
+      fail("too few accesses in the first cycle after a reset, cut reads answered done, or cut writes of each kind");
     end
 
-    // Reset the ring in scan test mode, where the node takes its reset straight from the port,
-    // after a lone header for another node has left it waiting for a data word
-    note("ring reset with test_mode high, after a lone header");
+    // Cut a write for node 0x2A upstream of the block, with its data word after the reset, then
+    // read ID every 20 ring cycles
+    note("ring reset 2 ns after header 0x6A000040, its data word 8 idle cycles behind it");
+    cut_frame(32'h6A00_0040, 32'h0000_0000, 8, 0, 2, 2, id);
+    for (int n = 0; n < 6; n++) begin
+      reads[n] = ring.queue_frame(32'h9500_0000, 32'd0, 0, (n == 0) ? 0 : 18);
+    end
+    done_answers = 0;
+    for (int n = 0; n < 6; n++) begin
+      ring.wait_frame(reads[n], answer_header, answer_data, lost);
+      checks++;
+      if (lost || answer_header[23:20] == STATUS_NONE) begin
+        fail($sformatf("ID read %0d behind the cut frame came back 0x%08h, not answered", n, answer_header));
+      end else if (answer_header[23:20] == STATUS_DONE) begin
+        done_answers++;
+        if (answer_data != ID_VALUE) begin
+          fail($sformatf("ID read %0d behind the cut frame answered done with 0x%08h", n, answer_data));
+        end
+      end
+    end
+    checks++;
+    if (done_answers == 0) begin
+      fail("no ID read behind the cut frame answered done");
+    end
+
+    // Send a frame for node 0x2A that looks like a write to INPUT_ENABLE in its data word, and a
+    // frame whose header is 0
+    id = ring.queue_frame(32'h6A00_0040, 32'h5500_0002, 0, 4);
+    ring.wait_frame(id, answer_header, answer_data, lost);
+    checks++;
+    if (lost || answer_header != 32'h6A00_0040 || answer_data != 32'h5500_0002) begin
+      fail($sformatf("frame 0x6A000040 0x55000002 came back 0x%08h 0x%08h", answer_header, answer_data));
+    end
+    id = ring.queue_frame(32'h0000_0000, 32'h0000_0000, 0, 4);
+    ring.wait_frame(id, answer_header, answer_data, lost);
+    expect_register(REG_INPUT_ENABLE, '1, '1, "INPUT_ENABLE after a frame with header 0");
+
+    // Cut a frame for node 0x2A between its header and the data word at the next edge, for the
+    // nodes downstream
+    for (int n = 0; n < 2; n++) begin
+      note($sformatf("ring reset for %0d cycles between header 0x6A000040 and its data word", 2 + n));
+      cut_frame(32'h6A00_0040, 32'h0000_A5A5, 0, 0, 2 + 5 * n, 2 + n, id);
+      void'(ring.queue_frame(32'h6A00_0013, 32'h0000_0001, 0, 0));
+      for (int m = 0; m < 4; m++) begin
+        void'(ring.queue_frame({OP_READ, 6'h2A, 4'd0, 4'd0, 16'(m)}, 32'd0, m, 2));
+      end
+      expect_register(REG_ID, ID_VALUE, '1, "ID behind frames for node 0x2A");
+    end
+
+    // Reset the ring in scan test mode, where the node takes its reset straight from the port
+    note("ring reset with test_mode high, in a frame for node 0x14");
     test_mode = 1'b1;
-    ring.send_queue.push_back({OP_READ, 6'h14, 4'd0, 4'd0, REG_ID});
-    wait_ring(4);
-    @(posedge ring_clk);
-    #2ns ring_rst_n = 1'b0;
-    wait_ring(2);
-    #1ns ring_rst_n = 1'b1;
-    wait_ring(4);
+    cut_frame({OP_READ, 6'h14, 4'd0, 4'd0, REG_ID}, 32'h0000_5A5A, 6, 1, 2, 2, id);
     expect_register(REG_ID, ID_VALUE, '1, "ID after a ring reset in test mode");
     test_mode = 1'b0;
     wait_ring(4);
     expect_register(REG_CONTROL, 32'(cfg_now.control), '1, "CONTROL after a ring reset in test mode");
 
+    // Check that every frame left the block whole
     traffic = TRAFFIC_IDLE;
+    wait_ring(4);
+    checks++;
+    if (ring.downstream_odd || ring.downstream_header.size() != 0) begin
+      fail($sformatf("frames left the block cut: %0d pairs out, %0d frames sent", ring.downstream_pairs,
+                     ring.frames_sent));
+    end
     checks++;
     if (!model_checking) begin
       fail("trace comparison did not run through the ring resets");
@@ -2122,6 +2386,71 @@ module xbar_sched_tb;
         check_status("after core reset");
       end
     end
+
+    // Reset the core from 0 to 37.5 ns after it acknowledges a read, so that some resets fall
+    // while the node's synchronized acknowledge is high
+    note("core resets around read acknowledges");
+    for (int k = 0; k < 16; k++) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      int status;
+      logic read_done;
+      logic reset_done;
+      logic under_acknowledge;
+      case (k % 4)
+        0: address = REG_ID;
+        1: address = REG_CONTROL;
+        2: address = REG_STATUS;
+        default: address = counter_address(k % 16, 0);
+      endcase
+      read_done = 1'b0;
+      reset_done = 1'b0;
+      under_acknowledge = 1'b0;
+      fork
+        begin
+          ring_read(address, value, status);
+          read_done = 1'b1;
+        end
+        begin
+          while (dut.u_config_regs.transfer_acknowledge !== 1'b1 && !read_done) begin
+            @(posedge clk);
+          end
+          if (!read_done) begin
+            #(k * 2.5ns);
+            @(posedge clk);
+            #0.3ns rst_n = 1'b0;
+            reset_done = 1'b1;
+            under_acknowledge = dut.u_ring_node.acknowledge_sync === 1'b1;
+            wait_cycles(2 + k % 3);
+            #0.3ns rst_n = 1'b1;
+          end
+        end
+      join
+      resets_under_acknowledge += under_acknowledge;
+      checks++;
+      if (!reset_done) begin
+        fail($sformatf("read of 0x%04h was answered before the core acknowledged it", address));
+      end else if (status == int'(STATUS_DONE) && address == REG_ID && value != ID_VALUE) begin
+        fail($sformatf("ID read across a core reset answered done with 0x%08h", value));
+      end else if (status == int'(STATUS_DONE) && address == REG_CONTROL && value != 32'd3) begin
+        fail($sformatf("CONTROL read across a core reset answered done with 0x%08h", value));
+      end else if (status != int'(STATUS_DONE) && status != int'(STATUS_ERROR)) begin
+        fail($sformatf("read of 0x%04h across a core reset answered %0d", address, status));
+      end
+      note($sformatf("core reset %0.1f ns after the acknowledge of a read of 0x%04h%s: answered %0d", k * 2.5,
+                     address, under_acknowledge ? string'(", under acknowledge_sync") : string'(""), status));
+
+      // Let the node see the core ready again
+      wait_ready(100);
+      wait_ring(3);
+    end
+    checks++;
+    if (resets_under_acknowledge < 4) begin
+      fail($sformatf("only %0d core resets fell under the node's acknowledge", resets_under_acknowledge));
+    end
+    note($sformatf("%0d read answers watched, %0d core resets under acknowledge_sync", answers_watched,
+                   resets_under_acknowledge));
+
     traffic = TRAFFIC_IDLE;
     wait_drained(300, "core_reset");
     for (int k = 0; k < 8; k++) begin
@@ -2395,6 +2724,7 @@ module xbar_sched_tb;
       "workload": run_workload();
       "hotspot": run_hotspot();
       "drain": run_drain();
+      "stranded": run_stranded();
       "perm_change": run_perm_change();
       "reset_first": run_reset_first();
       "ring_phase": run_ring_phase();

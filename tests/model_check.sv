@@ -426,6 +426,7 @@ module model_check;
   // Check grants, draining, the map and disabled ports
   task automatic test_draining();
     sched_model model;
+    sched_model twin;
     slot_input_t slot;
     int grants;
     int granted_slot;
@@ -493,13 +494,30 @@ module model_check;
       check(model.count(0, 5) == 0 && model.count(1, 5) == 0, "drained");
     end
     model = new(3);
+    twin = new(3);
     model.preload_count(0, 5, 1);
+    twin.preload_count(0, 5, 1);
     clear_input(slot);
-    slot.iterations = 0;
+    grants = 0;
     for (int n = 0; n < 4; n++) begin
+      bit [31:0] valid;
+      bit [4:0] port[32];
+      bit [31:0] twin_valid;
+      bit [4:0] twin_port[32];
+      slot.iterations = 0;
       start(model, slot);
-      check(!granted(model, 0, 5), "no fallback with zero iterations");
+      slot.iterations = 1;
+      start(twin, slot);
+      model.get_issued(valid, port);
+      twin.get_issued(twin_valid, twin_port);
+      check(valid == twin_valid, $sformatf("slot %0d: zero iterations run as one", n));
+      for (int i = 0; i < PORTS; i++)
+        if (valid[i])
+          check(port[i] == twin_port[i], $sformatf("slot %0d: zero iterations run as one", n));
+      if (granted(model, 0, 5))
+        grants++;
     end
+    check(grants == 1, $sformatf("(0,5) granted %0d times with zero iterations", grants));
     end_case();
 
     begin_case("a fallback grant that becomes the next A' edge");

@@ -192,13 +192,13 @@ module x_check_tb;
     if (floating != "" && !(float_strobe || float_requests || float_ring)) $fatal(1, "x check: no input %s to float", floating);
     if (floating != "") $display("x check: %s left undriven from core cycle %0d", floating, float_from);
 
-    // Assert both resets before the first clock edge, hold them over several edges of each clock,
-    // then release the core first
+    // Assert both resets before the first clock edge, hold them over 20 ring edges with the ring
+    // idle, which the ring node needs at power-up, then release the core first
     #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     $display("x check: both resets asserted");
-    repeat (4) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_edges = 0;
