@@ -32,8 +32,9 @@ Review of the plan
      - high
      - Emptiness sees every decrement of the previous slot; an unresolved
        fallback grant counts as empty; no decrement at zero (assertion).
-     - ``test=drain`` (single cells and bursts of 1 to 3 with readback),
-       passing; the bench's grant ledger holds in every run
+     - ``test=drain`` (single cells and bursts of 1 to 3 with readback,
+       also with ``CONTROL[2:0]`` = 0); the bench's grant ledger holds in
+       every run
    * - R2
      - Completion, A'^-1, p and five label rounds in c5 to c7 need about
        3 ns against 2 ns, so the loop would take 10 cycles.
@@ -92,18 +93,42 @@ Review of the plan
      - ``test=ring_phase`` (passes)
    * - R9
      - A ring reset cannot abort a write that has crossed, and a late
-       acknowledge can complete the first read after the reset.
-     - medium
-     - A requested transfer completes; after its reset the node waits
-       for a low synchronized acknowledge.
-     - ``test=ring_reset`` (passes)
+       acknowledge can complete the first read after the reset. Outside
+       the review, at the block's ports: a node that counts ring words
+       from its reset and drops the words that arrive in reset takes the
+       data word of a frame cut by a ring reset of the block as a header,
+       answers a later frame for another node as a write of its own, and
+       lets a frame leave the block without its data word.
+     - high
+     - A requested transfer completes, and after its reset the node waits
+       for a low synchronized acknowledge. The node passes and counts
+       every ring word through its reset, answers nothing and starts no
+       transfer in reset, and in reset takes a valid word after 16 idle
+       ring cycles as a header. The two rules that this sets for the
+       chip's ring are in the *Crossbar scheduler integration* page,
+       section "What the chip must provide".
+     - ``test=ring_reset``: the ring is driven through each ring reset of
+       the block, the rest of a frame that the reset cuts still arrives,
+       every answer is checked from the first frame after the release,
+       and frames leave the block whole
    * - R10
      - The first strobe after a core reset is out of phase seven times in
-       eight, and readbacks during zeroing return old counts.
+       eight, and readbacks during zeroing return old counts. Outside
+       the review, in the ring crossing: a core reset that clears the
+       core's read data and status while the node loads them under its
+       acknowledge can give a read answered ``done`` with a mix of old and
+       cleared bits, and a request still high after the reset is answered
+       a second time while the node may be loading the first answer.
      - medium
-     - The first strobe after ``gnt_ready`` starts slot 0 with no error;
-       the node answers ``error`` until the core is ready.
-     - ``test=core_reset`` (passes)
+     - The first strobe after ``gnt_ready`` starts slot 0 with no error,
+       and the node answers ``error`` until the core is ready. The core's
+       read data and status have no reset and hold from the acknowledge
+       until the core's next answer, and after a core reset the core
+       answers no request until it has seen the request low.
+     - ``test=core_reset``, with an assertion that the core's read data
+       and status stay stable while the node's synchronized acknowledge
+       is high, exercised by core resets timed around read acknowledges.
+       A zero-delay simulation cannot show a mix of bits
    * - R11
      - The macros' Liberty charges about 6.3 mW each on top of the
        specification's 1.5 mW, and two dense columns overload the bumps.
@@ -120,8 +145,8 @@ Review of the plan
      - Update table with a view per read; whole-word forwarding so that a
        write-back is the stored value plus its change; the map updates
        once a slot by fixed rules.
-     - ``test=drain`` (the three directed cases, passing); counts return
-       to zero in every traffic run
+     - ``test=drain`` (the three directed cases); counts return to zero
+       in every traffic run
    * - R13
      - Latency measured per cell is queueing delay.
      - medium
@@ -147,8 +172,7 @@ Review of the two-level split
      - high
      - The DEC bundle (the grants as presented) enters the partition and
        is applied to W and CA at c14 of the next slot.
-     - ``test=drain`` (a fallback-granted VOQ as the next A' edge, 1,175
-       times), passing
+     - ``test=drain`` (a fallback-granted VOQ as the next A' edge)
    * - R15
      - The partition does not fit the west leg beside two macro columns,
        and east-west top nets cannot cross it.
@@ -202,13 +226,22 @@ Later reading of the plan
      - ``test=ports`` (passes)
    * - R20
      - Strobes at cycles 0, 8 and 18 abandon a slot whose S-edge decrement
-       was already applied, so a waiting cell is never granted.
+       was already applied, so a waiting cell is never granted. Outside
+       the review, at the block's ports: with ``CONTROL[2:0]`` = 0 and no
+       fallback iteration, a cell on (a, b) with b != a that is no arrival,
+       completion or S edge is never granted once requests stop, whether
+       an abandoned slot left it, threshold code 2 or 3 kept one cell off
+       S, or it is part of a backlog.
      - high
-     - Accepted requests of abandoned slots stay counted; counts, W and
-       the map are decremented only for grants that reach the ports (the
-       DEC bundle).
-     - ``test=strobe`` (every accepted request is granted; counts return
-       to zero), passing
+     - Accepted requests of abandoned slots stay counted, and counts, W
+       and the map are decremented only for grants that reach the ports
+       (the DEC bundle). Every slot runs at least one fallback iteration,
+       whatever ``CONTROL[2:0]`` holds.
+     - ``test=strobe`` (every accepted request is granted, counts return
+       to zero), passing. ``test=stranded``: cells of an abandoned slot,
+       one cell at threshold codes 2 and 3, and a backlog at code 1, all
+       with ``CONTROL[2:0]`` = 0, each drained until every count is 0.
+       ``test=drain`` also runs with ``CONTROL[2:0]`` = 0
    * - R21
      - The read schedule has one free phase where two S-edge decrements
        need their stored counts.

@@ -145,15 +145,15 @@ so you balance your tree to the model's clock arcs and not to this figure.
 
 Each clock domain has its own active-low reset, which asserts at once and
 is released through a two-stage synchronizer in the block. Every other
-register resets synchronously, so the clock must run while its reset is
-low.
+register that has a reset takes it synchronously, so the clock must run
+while its reset is low.
 
 To bring the block up, you:
 
 #. hold ``rst_n`` and ``ring_rst_n`` low, with ``test_mode`` and
    ``scan_en`` low and both clocks running;
-#. keep ``rst_n`` low for at least 4 ``clk`` cycles and ``ring_rst_n`` for
-   at least 2 ``ring_clk`` cycles;
+#. keep ``rst_n`` low for at least 4 ``clk`` cycles, and ``ring_rst_n``
+   for at least 20 ``ring_clk`` cycles with ``ring_in_valid`` low;
 #. release both, in either order;
 #. wait for ``gnt_ready``, which rises after the synchronizer and the
    32-cycle zeroing of the counters, and stays high until the next core
@@ -170,9 +170,12 @@ frame at the third edge. While the core is in reset or zeroing, the node
 answers every frame addressed to it with ``error``, and it can still do so
 up to three ring cycles after ``gnt_ready`` rises.
 
-A ring reset alone leaves scheduling and the configuration running. A core
-reset alone clears the scheduler, its counts and its registers, and ends
-any ring transfer into the core. You can reset either domain alone at any
+A ring reset alone leaves scheduling and the configuration running. The
+ring node passes every ring word through its reset and keeps counting
+headers and data words, so frames that pass the block stay whole and
+framed. In reset it answers nothing and starts no transfer. A core reset
+alone clears the scheduler, its counts and its registers, and ends any
+ring transfer into the core. You can reset either domain alone at any
 time. The interface page's section "Register ring" says what becomes of a
 frame that meets a reset.
 
@@ -265,12 +268,13 @@ Register ring
 -------------
 
 The block is one node of the chip's daisy-chained register ring. It passes
-every ring word on with one ``ring_clk`` cycle of delay and answers the
-frames addressed to node ``6'h15``. A frame is a header word and a data
-word on consecutive valid cycles. The header carries the operation in bits
-31:30, the node in bits 29:24, the status that the node sets in bits 23:20
-and the register address in bits 15:0. The interface page's section
-"Register ring" gives the status codes and when a read must be sent again.
+every ring word on with one ``ring_clk`` cycle of delay, in reset too, and
+answers the frames addressed to node ``6'h15``. A frame is a header word
+and a data word on consecutive valid cycles. The header carries the
+operation in bits 31:30, the node in bits 29:24, the status that the node
+sets in bits 23:20 and the register address in bits 15:0. The interface
+page's section "Register ring" gives the status codes and when a read must
+be sent again.
 
 Registers
 ~~~~~~~~~
@@ -284,13 +288,15 @@ address name           type  reset        fields
                               (base),      [7:0] 0x01
                               0x5C4D0101
                               (ECO)
-0x0001  CONTROL        RW    0x3          [2:0] fallback iterations to run; [5:4] threshold
-                                          code, ECO revision only
+0x0001  CONTROL        RW    0x3          [2:0] fallback iterations to run; the block is built
+                                          with one, which every value runs, 0 included;
+                                          [5:4] threshold code, ECO revision only
 0x0002  INPUT_ENABLE   RW    0xFFFFFFFF   bit i enables input i
 0x0003  OUTPUT_ENABLE  RW    0xFFFFFFFF   bit o enables output o
 0x0004  STATUS         RW1C  0            [0] strobe_error, [1] saturation, [2] counter_parity,
                                           [3] request_parity (all sticky); [8] ready (RO)
-0x0005  DROP_COUNT     RW    0            dropped requests, saturating; a write clears it
+0x0005  DROP_COUNT     RW    0            [31:0] dropped requests, saturating; a write clears
+                                          it
 0x1000+ COUNTER        RO    0            address 0x1000 + 32i + o: [19:0] the count of input
                                           i for output o, [31] parity error in this read
 ======= ============== ===== ============ ======================================================
@@ -334,6 +340,10 @@ What the chip must provide
   every reset, and both at 100 MHz for scan shift.
 * ``rst_n`` and ``ring_rst_n`` as in "Clocks and resets", and ``slot_start``
   in phase every 8 cycles from slot 0 on.
+* At power-up, ``ring_rst_n`` held low for at least 20 ``ring_clk`` cycles
+  while ``ring_in_valid`` stays low, so that the ring node finds the first
+  header. A later reset of the ring domain alone may be as short as 2 ring
+  cycles and may come at any time, with frames passing.
 * ``scan_en`` and ``test_mode`` held low in functional mode.
 * Inputs and outputs within the budgets above, with each port's request
   and grant channels met on the west edge in the fabric interface's port
@@ -343,7 +353,8 @@ What the chip must provide
   3%.
 * The management processor in the notch, no wires of yours over the L on
   M1 to M8, and on M9 only your connections to the supply straps.
-* The register ring, with the block at node ``6'h15``.
+* The register ring, with the block at node ``6'h15``, and each frame's
+  data word within 15 idle ring cycles of its header.
 
 What was not checked
 --------------------

@@ -70,10 +70,12 @@ Slot strobe and gnt_ready
 
 After a core reset, ``gnt_ready`` is low while the synchronized reset is
 asserted and while the 32-cycle zeroing of the counters runs. It then rises
-and stays high until the next core reset. The first ``slot_start`` sampled
-while ``gnt_ready`` is high starts slot 0 in that cycle, with no error.
-From then on a slot starts every 8 cycles, whether or not ``slot_start``
-is high in its c0 (a missing strobe is not an error).
+and stays high until the next core reset. ``gnt_ready`` falls, and the
+grant and crossbar ports go idle, at the second ``clk`` edge after
+``rst_n`` falls. The first ``slot_start`` sampled while ``gnt_ready`` is
+high starts slot 0 in that cycle, with no error. From then on a slot
+starts every 8 cycles, whether or not ``slot_start`` is high in its c0 (a
+missing strobe is not an error).
 
 A strobe in a cycle that is not c0 (out of phase) does the following:
 
@@ -81,13 +83,15 @@ A strobe in a cycle that is not c0 (out of phase) does the following:
 * abandons every slot whose c21 falls after the cycle that follows the
   strobe. An abandoned slot presents no grants and makes no decrement.
   If its c14 is the cycle after the strobe or later, it also leaves the
-  permutation unchanged;
+  permutation unchanged. Its first-iteration accepts move the fallback's
+  pointers only if the strobe comes after its c16;
 * starts no slot in that cycle. Its requests are not accepted and not
   counted. Slots start again 8 cycles later and every 8 cycles after that.
 
 Requests accepted in an abandoned slot stay counted. Their cells are
 granted by later slots, because counts, weights and the non-empty map are
-decremented only for grants that reach the ports.
+decremented only for grants that reach the ports, and every slot runs at
+least one fallback iteration.
 
 Grants
 ------
@@ -119,11 +123,12 @@ Register ring
 The ring node of this block passes every ring word on with one
 ``ring_clk`` cycle of delay, and answers the frames addressed to it.
 A frame is two words on consecutive valid cycles: a header, then a data
-word. The node's reset passes a two-stage synchronizer, so the node leaves
-reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises, and the
-first frame may start at the third edge, the first ring cycle after its
-reset ends. Valid words always come in pairs, and the node counts them from its
-reset, so the first valid word after a ring reset is a header.
+word. At most 15 idle ring cycles may separate the two. Valid words always
+come in pairs, and the node counts them as headers and data words. The
+node's reset passes a two-stage synchronizer, so the node leaves reset at
+the second ``ring_clk`` edge after ``ring_rst_n`` rises, and the first
+frame may start at the third edge, the first ring cycle after its reset
+ends.
 
 Header word:
 
@@ -149,35 +154,53 @@ code  name      meaning
 4     error     the core is in reset or zeroing, or the address is unknown
 ===== ========= ===========================================================
 
-A frame for another node, or one whose status is not zero, passes
-unchanged. A write to an idle node with the core ready is answered
-``done`` and starts a transfer into the core; it lands within 40 core
-cycles. A read of an address with no data held starts a transfer and is
-answered ``pending``. When the data has come back, the next read of the
-same address is answered ``done`` with op 3 and the data in the data word,
-and the held data is then dropped. A read of another address while data is
-held drops it and starts the new read, and a write to the held address
-drops it too. Any frame that needs a transfer while one is in progress is
-answered ``busy``. A write to an unknown or read-only address is answered
-``done`` and changes nothing; a read of an unknown address is answered
-``error``.
+A frame for another node, one whose status is not zero, or one with op 0
+or 3 passes unchanged. The data word passes unchanged except in a read
+answered ``done``. A write to an idle node with the core ready is answered
+``done`` and starts a transfer into the core. A read of an address with no
+data held starts a transfer and is answered ``pending``. When the data has
+come back, the next read of the same address is answered ``done`` with
+op 3 and the data in the data word, and the held data is then dropped. A
+read sent again before its data has come back is answered ``busy``. A read
+of another address while data is held drops it and starts the new read,
+and a write to the held address drops it too. Any frame that needs a
+transfer while one is in progress is answered ``busy``. A write to an
+unknown or read-only address is answered ``done``, runs a transfer like
+any write, and changes nothing. A read of an unknown address is answered
+``pending``, and the read sent again ``error``.
 
-The node crosses into the core domain with a four-phase handshake whose
-address and data stay stable from the request until the acknowledge. A
-ring reset alone does not stop a transfer that has been requested; it
+The node crosses into the core domain with a four-phase handshake. The
+address and write data stay stable from the request until the
+acknowledge. The core's read data and status hold from the acknowledge
+until the core's next answer, and a core reset does not clear them, so the
+node takes either the whole answer from before a core reset or none of it.
+
+While its reset is asserted, the node still passes every word and counts
+headers and data words, but it answers nothing, starts no transfer and
+drops any read data it holds. A frame for this node whose header arrives
+then passes unchanged, with status 0. A frame that a ring reset cuts stays framed, because its data
+word is counted as one whether it arrives during the reset or after it,
+and the data word of a read answered ``done`` before the reset still
+carries the read data. In reset the node also takes a valid word that
+follows 16 or more idle ring cycles as a header, which is how it finds the
+framing at power-up.
+
+A ring reset alone does not stop a transfer that has been requested, which
 completes in the core. A write answered ``done`` is requested at the
 ``ring_clk`` edge that samples its data word, even when a ring reset takes
-effect at that edge, so it lands. If idle cycles separate the header from
-the data word and the reset takes effect before the data word arrives, the
-write does not land, because the node takes the first valid word after its
-reset as a header. After its reset the node starts no transfer until the
-synchronized acknowledge is low. A core reset ends any transfer, and
-while the core is in reset or zeroing the node answers every write and
-read with ``error`` and holds nothing. The node learns that the core is
-ready through a synchronizer, so a frame up to three ring cycles after
-``gnt_ready`` rises can still be answered ``error``, and a write in the
-first three ring cycles of a core reset can be answered ``done`` and not
-land.
+effect at that edge, so it lands. If the reset takes effect before the
+data word arrives, the write does not land, because the node starts no
+transfer after its reset for a header that it answered before. After its
+reset the node starts no transfer until the synchronized acknowledge is
+low.
+
+A core reset ends any transfer, and while the core is in reset or zeroing
+the node answers every write and read with ``error`` and holds nothing.
+The node learns that the core is ready through a synchronizer, so a frame
+up to three ring cycles after ``gnt_ready`` rises can still be answered
+``error``. A write in the first three ring cycles of a core reset can be
+answered ``done`` and not land, and a read in those cycles can be answered
+``pending``, or ``done`` with data read before the reset.
 
 Registers
 ---------
@@ -190,12 +213,14 @@ address name           type  reset        fields
 ======= ============== ===== ============ ======================================================
 0x0000  ID             RO    0x5C4D0001   block identifier
 0x0001  CONTROL        RW    0x3          [2:0] fallback iterations to run; the slot runs
-                                          min(value, FALLBACK_ITERATIONS)
+                                          max(1, min(value, FALLBACK_ITERATIONS)), so 0
+                                          runs one as 1 does
 0x0002  INPUT_ENABLE   RW    0xFFFFFFFF   bit i enables input i
 0x0003  OUTPUT_ENABLE  RW    0xFFFFFFFF   bit o enables output o
 0x0004  STATUS         RW1C  0            [0] strobe_error, [1] saturation, [2] counter_parity,
                                           [3] request_parity (all sticky); [8] ready (RO)
-0x0005  DROP_COUNT     RW    0            number of dropped requests, saturating; a write clears
+0x0005  DROP_COUNT     RW    0            [31:0] number of dropped requests, saturating; a write
+                                          clears it
 0x1000+ COUNTER        RO    0            address 0x1000 + 32*i + o: [19:0] Q(i, o),
                                           [31] parity error in this read
 ======= ============== ===== ============ ======================================================
@@ -204,11 +229,13 @@ The CONTROL, INPUT_ENABLE and OUTPUT_ENABLE values that a slot uses are
 the ones held in its c0. They travel with the slot, so a write never
 splits a slot.
 
-A counter read is served in the first cycle of slot phase 3 after the
-request reaches the core (phase k is cycle ck of any slot, and the phase
-counter runs also while no slot is started). It returns the count after
-every update committed before that cycle, so a read of a count that is
-being updated returns either the old or the new value.
+A transfer reaches the core within 40 core cycles of the ring edge that
+samples its data word: a write lands, and a counter read is served at the
+next phase 3 (phase k is cycle ck of any slot, the phase counter runs also
+while no slot is started, and an out-of-phase strobe's cycle is phase 0).
+A counter read returns the count after every update committed before the
+cycle in which it is served, so a read of a count that is being updated
+returns either the old or the new value.
 
 Where requests meet
 -------------------

@@ -48,13 +48,15 @@ every step below. Its stored count is not changed.
    table), is at least 1. Inputs and outputs of the other edges are free.
 5. Fallback. Among free enabled inputs and free enabled outputs, the
    request matrix is R(i, o) = M(i, o), the non-empty map of slot t.
-   Up to FALLBACK_ITERATIONS iterations of iSLIP follow, limited by the
-   slot's ``CONTROL`` value. In each, every unmatched output with requests
-   from unmatched inputs grants the one with the smallest
-   (i - g(o)) mod 32, and every unmatched input with grants accepts the
-   one with the smallest (o - a(i)) mod 32. In the first iteration only,
-   an accept of (i, o) sets g(o) to i + 1 and a(i) to o + 1, mod 32. The
-   pointers reset to 0.
+   The slot runs max(1, min(n, FALLBACK_ITERATIONS)) iterations of iSLIP,
+   where n is the slot's ``CONTROL[2:0]``, so 0 runs one iteration as 1
+   does. At least one always runs, because a cell that is no arrival,
+   completion or S edge is reached only by the fallback. In each
+   iteration, every unmatched output with requests from unmatched inputs
+   grants the one with the smallest (i - g(o)) mod 32, and every unmatched
+   input with grants accepts the one with the smallest (o - a(i)) mod 32.
+   In the first iteration only, an accept of (i, o) sets g(o) to i + 1
+   and a(i) to o + 1, mod 32. The pointers reset to 0.
 6. Grants. The issued matching of slot t is the issued S edges plus the
    fallback matches. Each issued edge takes one from its count. The
    permutation register holds S(t), not the issued matching.
@@ -277,6 +279,17 @@ clears W, the map and the pointers, zeroes every counter word (32 cycles),
 and leaves the slot timer unaligned, so the first strobe after
 ``gnt_ready`` rises starts slot 0 without an error. A ring reset alone
 leaves scheduling and the configuration running.
+
+The ring node crosses into the core domain with a four-phase handshake of
+synchronized request and acknowledge. The node's address and write data
+have no reset and stay stable from its request until the acknowledge. The
+core's read data and status have no reset either, and hold from the
+acknowledge until the core's next answer. The node loads them only while
+its synchronized acknowledge is high, so it takes either the whole answer
+from before a core reset or none of it. After a core reset the core
+answers no request until it has seen the request low, because a request
+from before the reset may already have its answer. The node drops such a
+request once it sees the core not ready.
 
 Clock gates (``clock_gate``, ICGx1 with SE on ``scan_en``) gate the
 registers that load once a slot (A', the candidate counts, the grant
