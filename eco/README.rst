@@ -143,8 +143,10 @@ named by ``IN`` and ``DATABASE`` and writes ``final.odb``, ``final.def``
 and ``final.v`` into ``OUT``. It finds every object by name or by
 connection, and stops with ``eco: FAIL`` when one is missing or ambiguous:
 
-* the ``CONTROL`` flops and the slot's copy, with their clock leaves, which
-  must all hang below one clock gate;
+* the ``CONTROL`` flops and the slot's copy of the input enables, with
+  their clock leaves, which must all hang below one clock gate (synthesis
+  removes the slot's copy of the iteration count, which is unread with one
+  iteration built);
 * the write data ``access_data[5:4]``, the registers behind the read
   select (address, state, write flag, ready and the reset copy), and the
   read data flops ``transfer_read_data[5:4]``;
@@ -152,7 +154,9 @@ connection, and stops with ``eco: FAIL`` when one is missing or ambiguous:
 
 It then adds the cells below, removes the ties, and links each new flop
 into a ``clk`` scan chain between the two neighbours whose link it
-lengthens least. A new cell is placed at the mean of its loads, except
+lengthens least, taking first a link whose two flops hang on the new
+flop's clock leaf. A neighbour on another leaf can be clocked later than
+the new flop by more than the shift path's delay. A new cell is placed at the mean of its loads, except
 that an inverter or buffer which repeats a new flop's output stands beside
 the flop. A new flop is kept inside the box of its clock leaf's sinks. Where the gated
 clock has several leaves, each new flop joins the nearest leaf whose

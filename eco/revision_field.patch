@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index be6ba18..9c824d1 100644
+index f05cf94..560e3a2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -188,7 +188,8 @@ writes to them are ignored.
+@@ -211,7 +211,8 @@ writes to them are ignored.
  ======= ============== ===== ============ ======================================================
  address name           type  reset        fields
  ======= ============== ===== ============ ======================================================
@@ -10,9 +10,9 @@ index be6ba18..9c824d1 100644
 +0x0000  ID             RO    0x5C4D0101   [31:16] block code 0x5C4D, [15:8] revision,
 +                                          [7:0] 0x01
  0x0001  CONTROL        RW    0x3          [2:0] fallback iterations to run; the slot runs
-                                           min(value, FALLBACK_ITERATIONS); [5:4] threshold
-                                           code (below)
-@@ -201,6 +202,9 @@ address name           type  reset        fields
+                                           max(1, min(value, FALLBACK_ITERATIONS)), so 0
+                                           runs one as 1 does; [5:4] threshold code (below)
+@@ -225,6 +226,9 @@ address name           type  reset        fields
                                            [31] parity error in this read
  ======= ============== ===== ============ ======================================================
  
@@ -23,7 +23,7 @@ index be6ba18..9c824d1 100644
  the ones held in its c0. They travel with the slot, so a write never
  splits a slot.
 diff --git a/rtl/config_regs.sv b/rtl/config_regs.sv
-index 6a1ee45..aca89d4 100644
+index 819c7c2..042bb41 100644
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
 @@ -37,7 +37,9 @@ module config_regs (
@@ -38,7 +38,7 @@ index 6a1ee45..aca89d4 100644
    localparam logic [31:0] ENABLE_RESET = 32'hFFFFFFFF;
  
 diff --git a/tb/sched_tb_pkg.sv b/tb/sched_tb_pkg.sv
-index ae94eec..c75824a 100644
+index 53a4d9c..9bf8d3a 100644
 --- a/tb/sched_tb_pkg.sv
 +++ b/tb/sched_tb_pkg.sv
 @@ -37,7 +37,9 @@ package sched_tb_pkg;
@@ -53,10 +53,10 @@ index ae94eec..c75824a 100644
    localparam int STATUS_STROBE_ERROR = 0;
    localparam int STATUS_SATURATION = 1;
 diff --git a/tb/xbar_sched_tb.sv b/tb/xbar_sched_tb.sv
-index 4566f04..2aaeaa8 100644
+index e646c2b..3c476a7 100644
 --- a/tb/xbar_sched_tb.sv
 +++ b/tb/xbar_sched_tb.sv
-@@ -2301,6 +2301,7 @@ module xbar_sched_tb;
+@@ -2648,6 +2648,7 @@ module xbar_sched_tb;
      bring_up();
  
      note("register reset values");

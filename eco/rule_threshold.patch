@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index ccedce9..d665651 100644
+index cb76e7f..4f034b5 100644
 --- a/design.json
 +++ b/design.json
-@@ -65,6 +65,7 @@
+@@ -66,6 +66,7 @@
        "+test=perm_change",
        "+test=reset_first",
        "+test=ring_phase",
@@ -11,20 +11,19 @@ index ccedce9..d665651 100644
        "+test=core_reset",
        "+test=strobe",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5f86b06..be6ba18 100644
+index 3021d8b..f05cf94 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -190,7 +190,8 @@ address name           type  reset        fields
- ======= ============== ===== ============ ======================================================
+@@ -214,7 +214,7 @@ address name           type  reset        fields
  0x0000  ID             RO    0x5C4D0001   block identifier
  0x0001  CONTROL        RW    0x3          [2:0] fallback iterations to run; the slot runs
--                                          min(value, FALLBACK_ITERATIONS)
-+                                          min(value, FALLBACK_ITERATIONS); [5:4] threshold
-+                                          code (below)
+                                           max(1, min(value, FALLBACK_ITERATIONS)), so 0
+-                                          runs one as 1 does
++                                          runs one as 1 does; [5:4] threshold code (below)
  0x0002  INPUT_ENABLE   RW    0xFFFFFFFF   bit i enables input i
  0x0003  OUTPUT_ENABLE  RW    0xFFFFFFFF   bit o enables output o
  0x0004  STATUS         RW1C  0            [0] strobe_error, [1] saturation, [2] counter_parity,
-@@ -204,6 +205,24 @@ The CONTROL, INPUT_ENABLE and OUTPUT_ENABLE values that a slot uses are
+@@ -229,6 +229,24 @@ The CONTROL, INPUT_ENABLE and OUTPUT_ENABLE values that a slot uses are
  the ones held in its c0. They travel with the slot, so a write never
  splits a slot.
  
@@ -46,17 +45,17 @@ index 5f86b06..be6ba18 100644
 +under every code. The base revision took the arrival edges on equal
 +weights, and no code gives that back.
 +
- A counter read is served in the first cycle of slot phase 3 after the
- request reaches the core (phase k is cycle ck of any slot, and the phase
- counter runs also while no slot is started). It returns the count after
-@@ -232,4 +251,5 @@ bad counter parity on a read                                value used as read,
+ A transfer reaches the core within 40 core cycles of the ring edge that
+ samples its data word: a write lands, and a counter read is served at the
+ next phase 3 (phase k is cycle ck of any slot, the phase counter runs also
+@@ -259,4 +277,5 @@ bad counter parity on a read                                value used as read,
  disabled input or output                                    requests dropped and counted; its VOQs weigh 0 and
                                                              count as empty; never granted; counts kept
  ring write and counter readback in one slot                 both served; the readback waits for phase 3
 +cycle of the merge whose two edge sets weigh the same       the previous matching is kept
  =========================================================== ==================================================
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b47d642..ad48539 100644
+index 1dc00fe..491467e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -39,10 +39,13 @@ every step below. Its stored count is not changed.
@@ -77,7 +76,7 @@ index b47d642..ad48539 100644
  4. Issue of S edges. The edge (i, S(t)(i)) is issued when it is not masked
     and its count W(i), after the decision (the weight view of the update
     table), is at least 1. Inputs and outputs of the other edges are free.
-@@ -59,10 +62,12 @@ every step below. Its stored count is not changed.
+@@ -61,10 +64,12 @@ every step below. Its stored count is not changed.
     fallback matches. Each issued edge takes one from its count. The
     permutation register holds S(t), not the issued matching.
  
@@ -94,7 +93,7 @@ index b47d642..ad48539 100644
  
  Counter updates
  ---------------
-@@ -165,7 +170,7 @@ c4-c6     pairwise weight compare, A(t), completion; A'(t) and A'^-1(t)
+@@ -167,7 +172,7 @@ c4-c6     pairwise weight compare, A(t), completion; A'(t) and A'^-1(t)
  c7        p = A'^-1 o S(t-1); completion reads (even c7, odd c8)
  c8-c11    cycle labels by pointer jumping (five rounds); differences
            e(i) = ws(i) - wa(i)
@@ -103,7 +102,7 @@ index b47d642..ad48539 100644
  c14       decision; S(t), S^-1(t), W and the issue flags loaded; map update
  c15-c20   fallback, two cycles an iteration (grant, accept)
  c20       grant and crossbar registers loaded
-@@ -180,10 +185,8 @@ l has one masked sum over the inputs i >= l, since a leader is the lowest
+@@ -182,10 +187,8 @@ l has one masked sum over the inputs i >= l, since a leader is the lowest
  input of its cycle. Each e(i) is 21-bit signed, and each sum is a
  carry-save tree of up to 32 terms sign-extended to 26 bits, with the
  constant -1, a carry-propagate adder, and a threshold row in columns 0 to
@@ -116,7 +115,7 @@ index b47d642..ad48539 100644
  
  The fallback runs FALLBACK_ITERATIONS iterations from c15; the grant
  registers load at the end of c20 whatever the count. FALLBACK_ITERATIONS
-@@ -224,7 +227,7 @@ cand_input         in    160    c7-c14     A'^-1(t)
+@@ -226,7 +229,7 @@ cand_input         in    160    c7-c14     A'^-1(t)
  cand_count         in    640    c10-c17    Q(i, A'(i)) from the completion reads
  slot_en_in         in    32     c7-c14     slot t's input enables
  slot_en_out        in    32     c7-c14     slot t's output enables
@@ -125,7 +124,7 @@ index b47d642..ad48539 100644
  inc_apply          in    1      c3         INC bundle of slot t present
  inc_valid          in    32     c3         accepted requests of slot t
  inc_dest           in    160    c3         their outputs
-@@ -244,11 +247,17 @@ scan_out           out   4                 scan chains 8 to 11
+@@ -246,11 +249,17 @@ scan_out           out   4                 scan chains 8 to 11
  A slot's bundles are applied by their own strobes (``inc_apply``,
  ``dec_apply``), whether or not ``merge_start`` was given for that slot.
  
@@ -145,7 +144,7 @@ index b47d642..ad48539 100644
  ``perm_issued`` and ``perm_out_issued``, which feed the first fallback
  grant in c15 and get 0.60 ns outside. The budgets bind the partition's
 diff --git a/model/sched_model_pkg.sv b/model/sched_model_pkg.sv
-index be36f97..8afc71a 100644
+index 8938b59..909fac3 100644
 --- a/model/sched_model_pkg.sv
 +++ b/model/sched_model_pkg.sv
 @@ -153,7 +153,7 @@ package sched_model_pkg;
@@ -168,7 +167,7 @@ index be36f97..8afc71a 100644
        eco_enabled = enable;
      endfunction
 diff --git a/rtl/config_regs.sv b/rtl/config_regs.sv
-index e4281d8..6a1ee45 100644
+index 8b1485d..819c7c2 100644
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
 @@ -12,6 +12,7 @@ module config_regs (
@@ -179,7 +178,7 @@ index e4281d8..6a1ee45 100644
    output logic [31:0] input_enable,
    output logic [31:0] output_enable,
    input  logic        strobe_error,
-@@ -121,7 +122,7 @@ module config_regs (
+@@ -123,7 +124,7 @@ module config_regs (
    always_comb begin
      case (access_address)
        ADDRESS_ID: register_value = ID_VALUE;
@@ -188,7 +187,7 @@ index e4281d8..6a1ee45 100644
        ADDRESS_INPUT_ENABLE: register_value = input_enable;
        ADDRESS_OUTPUT_ENABLE: register_value = output_enable;
        ADDRESS_STATUS: register_value = {23'd0, ready, 4'd0, status_sticky};
-@@ -220,8 +221,10 @@ module config_regs (
+@@ -233,8 +234,10 @@ module config_regs (
    always_ff @(posedge control_clock) begin
      if (!rst_n) begin
        control_iterations <= CONTROL_RESET;
@@ -301,7 +300,7 @@ index 3888f44..c1ba1cd 100644
      .output_enable         (output_enable),
      .strobe_error          (strobe_error),
 diff --git a/tb/sched_tb_pkg.sv b/tb/sched_tb_pkg.sv
-index 455c00e..ae94eec 100644
+index 2b0983e..53a4d9c 100644
 --- a/tb/sched_tb_pkg.sv
 +++ b/tb/sched_tb_pkg.sv
 @@ -47,11 +47,12 @@ package sched_tb_pkg;
@@ -318,7 +317,7 @@ index 455c00e..ae94eec 100644
  
    typedef struct packed {
      logic [31:0] valid;
-@@ -76,6 +77,15 @@ package sched_tb_pkg;
+@@ -80,6 +81,15 @@ package sched_tb_pkg;
      return (int'(cfg.control) < FALLBACK_ITERATIONS) ? int'(cfg.control) : FALLBACK_ITERATIONS;
    endfunction
  
@@ -334,7 +333,7 @@ index 455c00e..ae94eec 100644
    function automatic logic request_accepted(request_set requests, slot_config cfg, int i);
      logic [4:0] dest;
      dest = requests.dest[5*i +: 5];
-@@ -161,7 +171,7 @@ package sched_tb_pkg;
+@@ -165,7 +175,7 @@ package sched_tb_pkg;
          req_dest[i] = requests.dest[5*i +: 5];
        end
        model.start_slot(requests.valid, req_dest, requests.parity_ok, cfg.input_enable, cfg.output_enable,
@@ -344,10 +343,10 @@ index 455c00e..ae94eec 100644
        // Slot t-1 is issued by the call for slot t
        if (model.issued_ready()) begin
 diff --git a/tb/xbar_sched_tb.sv b/tb/xbar_sched_tb.sv
-index 2fbab4f..4566f04 100644
+index ab55239..e646c2b 100644
 --- a/tb/xbar_sched_tb.sv
 +++ b/tb/xbar_sched_tb.sv
-@@ -217,6 +217,10 @@ module xbar_sched_tb;
+@@ -218,6 +218,10 @@ module xbar_sched_tb;
    logic track_permutation = 1'b0;
    logic [159:0] previous_permutation = '0;
  
@@ -358,7 +357,7 @@ index 2fbab4f..4566f04 100644
    // Reporting
    function automatic void fail(string text);
      errors++;
-@@ -353,8 +357,8 @@ module xbar_sched_tb;
+@@ -354,8 +358,8 @@ module xbar_sched_tb;
    // Model branches and configuration
  
    function automatic logic config_equivalent(slot_config a, slot_config b);
@@ -369,7 +368,7 @@ index 2fbab4f..4566f04 100644
    endfunction
  
    function automatic void restart_model();
-@@ -622,6 +626,9 @@ module xbar_sched_tb;
+@@ -623,6 +627,9 @@ module xbar_sched_tb;
        if (inspect_cases) begin
          inspect_fallback();
        end
@@ -379,7 +378,7 @@ index 2fbab4f..4566f04 100644
      end
    endfunction
  
-@@ -667,6 +674,51 @@ module xbar_sched_tb;
+@@ -668,6 +675,51 @@ module xbar_sched_tb;
      end
    endfunction
  
@@ -431,7 +430,7 @@ index 2fbab4f..4566f04 100644
    function automatic void strobe_out_of_phase();
      out_of_phase_strobes++;
      last_strobe_error_cycle = cycle;
-@@ -1186,7 +1238,10 @@ module xbar_sched_tb;
+@@ -1218,7 +1270,10 @@ module xbar_sched_tb;
        branches[b].switch_slot = -1;
      end
      case (address)
@@ -443,7 +442,7 @@ index 2fbab4f..4566f04 100644
        REG_INPUT_ENABLE: target.input_enable = value;
        REG_OUTPUT_ENABLE: target.output_enable = value;
        default: ;
-@@ -1217,6 +1272,31 @@ module xbar_sched_tb;
+@@ -1249,6 +1304,31 @@ module xbar_sched_tb;
      end
    endtask
  
@@ -475,13 +474,9 @@ index 2fbab4f..4566f04 100644
    // Read one count and hold it to the ledger, and to the model when asked
    task automatic check_count(int input_port, int output_port, logic against_model, string label);
      logic [31:0] value;
-@@ -1880,11 +1960,12 @@ module xbar_sched_tb;
-     longint slot0_c0;
-     int disabled_output;
-     phases_seen = '0;
--    // Change the iteration count down and up; with one iteration built only 0 differs
-+    // Change the iteration count down and up (with one iteration built only 0 differs), and the
-+    // threshold code in bits 5:4 with every write
+@@ -2019,9 +2099,9 @@ module xbar_sched_tb;
+     // Change the iteration count down and up; with one iteration built every value runs one, so
+     // only the enable writes change the slots
      if (FALLBACK_ITERATIONS > 1) begin
 -      controls = '{1, 3, 0, 2, 1, 3, 0, 3};
 +      controls = '{'h11, 'h23, 'h30, 'h02, 'h21, 'h33, 'h10, 'h03};
@@ -491,15 +486,7 @@ index 2fbab4f..4566f04 100644
      end
      disabled_output = 0;
      bring_up();
-@@ -1896,7 +1977,6 @@ module xbar_sched_tb;
-       logic [15:0] address;
-       logic [31:0] value;
-       string label;
--      int target;
-       int header_phase;
-       longint header_cycle;
-       int status;
-@@ -1906,7 +1986,7 @@ module xbar_sched_tb;
+@@ -2043,7 +2123,7 @@ module xbar_sched_tb;
          0, 1: begin
            address = REG_CONTROL;
            value = 32'(controls[(k / 4) * 2 + k % 4]);
@@ -508,37 +495,7 @@ index 2fbab4f..4566f04 100644
          end
          2: begin
            disabled_output = random.below(PORTS);
-@@ -1921,36 +2001,19 @@ module xbar_sched_tb;
-         end
-       endcase
- 
--      // Aim the header at phase k mod 8; it is sampled two ring cycles on
--      target = k % 8;
--      for (int tries = 0; tries < 64; tries++) begin
--        @(posedge ring_clk);
--        #1ns;
--        if ((next_phase() + 23) % SLOT_CYCLES == target) begin
--          break;
--        end
--      end
--      header_cycle = -1;
--      fork
--        write_config(address, value, status);
--        begin
--          do begin
--            @(posedge ring_clk);
--          end while (ring.in_valid !== 1'b1);
--          header_cycle = cycle;
--        end
--      join
-+      // Aim the header at phase k mod 8
-+      write_config_at_phase(address, value, k % 8, status, header_phase, header_cycle);
-       checks++;
-       if (status != int'(STATUS_DONE)) begin
-         fail($sformatf("%s: write answered %0d", label, status));
-       end
--      header_phase = int'((header_cycle - slot0_c0) % SLOT_CYCLES);
-       phases_seen[header_phase] = 1'b1;
+@@ -2097,8 +2177,9 @@ module xbar_sched_tb;
  
        // Let the trace comparison settle which slot took the new value
        wait_slots(10);
@@ -550,7 +507,7 @@ index 2fbab4f..4566f04 100644
        end else if (model_checking) begin
          string firsts;
          firsts = "";
-@@ -1976,6 +2039,69 @@ module xbar_sched_tb;
+@@ -2125,6 +2206,69 @@ module xbar_sched_tb;
      check_status("after ring writes");
    endtask
  
@@ -618,9 +575,9 @@ index 2fbab4f..4566f04 100644
 +  endtask
 +
    task automatic run_ring_reset();
-     bring_up();
- 
-@@ -2205,7 +2331,7 @@ module xbar_sched_tb;
+     int cut_reads_done;
+     int writes_landed;
+@@ -2534,7 +2678,7 @@ module xbar_sched_tb;
      end
      expect_register(REG_ID, ID_VALUE, '1, "ID after a write");
      configure(REG_CONTROL, 32'hFFFF_FFFF, "CONTROL");
@@ -629,7 +586,7 @@ index 2fbab4f..4566f04 100644
      configure(REG_CONTROL, 32'd3, "CONTROL");
      write_register(REG_STATUS, 32'hFFFF_FFFF, "STATUS");
      expect_register(REG_STATUS, 32'h100, '1, "STATUS after writing ones");
-@@ -2398,6 +2524,7 @@ module xbar_sched_tb;
+@@ -2728,6 +2872,7 @@ module xbar_sched_tb;
        "perm_change": run_perm_change();
        "reset_first": run_reset_first();
        "ring_phase": run_ring_phase();
@@ -638,7 +595,7 @@ index 2fbab4f..4566f04 100644
        "core_reset": run_core_reset();
        "strobe": run_strobe();
 diff --git a/tests/model_check.sv b/tests/model_check.sv
-index e2ffc1f..9d12599 100644
+index f5a79d7..cf7683d 100644
 --- a/tests/model_check.sv
 +++ b/tests/model_check.sv
 @@ -310,23 +310,26 @@ module model_check;
@@ -682,7 +639,7 @@ index e2ffc1f..9d12599 100644
      end
      end_case();
    endtask
-@@ -824,8 +827,8 @@ module model_check;
+@@ -842,8 +845,8 @@ module model_check;
      test_model_merges();
      test_arrivals();
      test_draining();
