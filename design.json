@@ -62,7 +62,6 @@
       "+test=workload",
       "+test=hotspot",
       "+test=drain",
-      "+test=stranded",
       "+test=perm_change",
       "+test=reset_first",
       "+test=ring_phase",

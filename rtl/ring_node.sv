@@ -259,4 +259,21 @@ module ring_node (
     end
   end
 
+  // Arm the checks at the first ring reset
+  // Only the checks read this flag, and synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check that the core's answer holds while the synchronized acknowledge is high
+  // A zero-delay simulation cannot show the node loading a mix of old and new bits, so this
+  // check holds the answer still between any two edges that both see the acknowledge.
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !checks_armed)
+                   acknowledge_sync && $past(acknowledge_sync)
+                   |-> $stable(transfer_read_data) && $stable(transfer_status));
+
 endmodule

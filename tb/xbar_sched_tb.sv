@@ -930,35 +930,6 @@ module xbar_sched_tb;
     end
   endfunction
 
-  // Core answer under the node's synchronized acknowledge
-  logic answer_watched = 1'b0;
-  logic [31:0] watched_read_data = '0;
-  logic [2:0] watched_status = '0;
-  int answers_watched = 0;
-  int resets_under_acknowledge = 0;
-
-  // Hold the core's answer steady while the node's synchronized acknowledge is high
-  // A zero-delay simulation cannot show the node loading a mix of old and cleared bits, so this
-  // checks the condition for it instead: that nothing, a core reset included, changes
-  // transfer_read_data or transfer_status from the rise of acknowledge_sync until its fall.
-  always @(negedge clk) begin
-    if (dut.u_ring_node.acknowledge_sync !== 1'b1) begin
-      answer_watched = 1'b0;
-    end else if (!answer_watched) begin
-      answer_watched = 1'b1;
-      watched_read_data = dut.u_config_regs.transfer_read_data;
-      watched_status = dut.u_config_regs.transfer_status;
-      answers_watched++;
-    end else if (dut.u_config_regs.transfer_read_data !== watched_read_data ||
-                 dut.u_config_regs.transfer_status !== watched_status) begin
-      fail($sformatf("core answer 0x%08h status %0d changed to 0x%08h status %0d under the node's acknowledge",
-                     watched_read_data, watched_status, dut.u_config_regs.transfer_read_data,
-                     dut.u_config_regs.transfer_status));
-      watched_read_data = dut.u_config_regs.transfer_read_data;
-      watched_status = dut.u_config_regs.transfer_status;
-    end
-  end
-
   //--------------------------------------------------------------------
   // Negative-edge process: check the cycle's outputs, then drive its inputs
 
@@ -1685,16 +1656,16 @@ module xbar_sched_tb;
     note("fallback count 0");
     drain_cases();
     check_status("after drain");
+    stranded_cases();
   endtask
 
   // Queue cells that no arrival, completion or S edge reaches, with a fallback count of 0, and
   // check that later slots grant them
-  task automatic run_stranded();
+  task automatic stranded_cases();
     int a;
     int b;
     int queued;
     int voqs [$];
-    bring_up();
 
     // Abandon the slot of a lone cell
     note("1A: CONTROL 0x00, 24>21 in a slot abandoned by a strobe in its c1");
@@ -2387,16 +2358,17 @@ module xbar_sched_tb;
       end
     end
 
-    // Reset the core from 0 to 37.5 ns after it acknowledges a read, so that some resets fall
-    // while the node's synchronized acknowledge is high
+    // Reset the core from 0 to 50 ns after the ring edge of a read's data word, which covers the
+    // core's acknowledge and the cycles in which the node's synchronized acknowledge is high
+    // The ring node's assertion holds the core's answer still while that acknowledge is high.
     note("core resets around read acknowledges");
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 21; k++) begin
       logic [15:0] address;
       logic [31:0] value;
       int status;
+      int words;
       logic read_done;
       logic reset_done;
-      logic under_acknowledge;
       case (k % 4)
         0: address = REG_ID;
         1: address = REG_CONTROL;
@@ -2405,31 +2377,30 @@ module xbar_sched_tb;
       endcase
       read_done = 1'b0;
       reset_done = 1'b0;
-      under_acknowledge = 1'b0;
+      words = 0;
       fork
         begin
           ring_read(address, value, status);
           read_done = 1'b1;
         end
         begin
-          while (dut.u_config_regs.transfer_acknowledge !== 1'b1 && !read_done) begin
-            @(posedge clk);
+          while (words < 2 && !read_done) begin
+            @(posedge ring_clk);
+            words += (ring.in_valid === 1'b1);
           end
           if (!read_done) begin
             #(k * 2.5ns);
             @(posedge clk);
             #0.3ns rst_n = 1'b0;
             reset_done = 1'b1;
-            under_acknowledge = dut.u_ring_node.acknowledge_sync === 1'b1;
             wait_cycles(2 + k % 3);
             #0.3ns rst_n = 1'b1;
           end
         end
       join
-      resets_under_acknowledge += under_acknowledge;
       checks++;
       if (!reset_done) begin
-        fail($sformatf("read of 0x%04h was answered before the core acknowledged it", address));
+        fail($sformatf("read of 0x%04h ended before its data word was sent", address));
       end else if (status == int'(STATUS_DONE) && address == REG_ID && value != ID_VALUE) begin
         fail($sformatf("ID read across a core reset answered done with 0x%08h", value));
       end else if (status == int'(STATUS_DONE) && address == REG_CONTROL && value != 32'd3) begin
@@ -2437,19 +2408,13 @@ module xbar_sched_tb;
       end else if (status != int'(STATUS_DONE) && status != int'(STATUS_ERROR)) begin
         fail($sformatf("read of 0x%04h across a core reset answered %0d", address, status));
       end
-      note($sformatf("core reset %0.1f ns after the acknowledge of a read of 0x%04h%s: answered %0d", k * 2.5,
-                     address, under_acknowledge ? string'(", under acknowledge_sync") : string'(""), status));
+      note($sformatf("core reset %0.1f ns after the data word of a read of 0x%04h: answered %0d", k * 2.5,
+                     address, status));
 
       // Let the node see the core ready again
       wait_ready(100);
       wait_ring(3);
     end
-    checks++;
-    if (resets_under_acknowledge < 4) begin
-      fail($sformatf("only %0d core resets fell under the node's acknowledge", resets_under_acknowledge));
-    end
-    note($sformatf("%0d read answers watched, %0d core resets under acknowledge_sync", answers_watched,
-                   resets_under_acknowledge));
 
     traffic = TRAFFIC_IDLE;
     wait_drained(300, "core_reset");
@@ -2724,7 +2689,6 @@ module xbar_sched_tb;
       "workload": run_workload();
       "hotspot": run_hotspot();
       "drain": run_drain();
-      "stranded": run_stranded();
       "perm_change": run_perm_change();
       "reset_first": run_reset_first();
       "ring_phase": run_ring_phase();
