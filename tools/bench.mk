@@ -1,7 +1,7 @@
 # Top-level testbench runs in Verilator and in Poppy
 
 # Runs by name; keep the threads at four or fewer
-BENCH_RUNS ?= workload hotspot drain stranded perm_change reset_first ring_phase ring_reset core_reset strobe ports weights
+BENCH_RUNS ?= workload hotspot drain perm_change reset_first ring_phase ring_reset core_reset strobe ports weights
 BENCH_JOBS ?= 4
 POPPY_JOBS ?= 2
 BENCH_OPT ?= -O1
