@@ -125,10 +125,11 @@ Review of the plan
        read data and status have no reset and hold from the acknowledge
        until the core's next answer, and after a core reset the core
        answers no request until it has seen the request low.
-     - ``test=core_reset``, with an assertion that the core's read data
-       and status stay stable while the node's synchronized acknowledge
-       is high, exercised by core resets timed around read acknowledges.
-       A zero-delay simulation cannot show a mix of bits
+     - ``test=core_reset``, with core resets 0 to 50 ns after the ring
+       edge of a read's data word, under the ring node's assertion that
+       the core's read data and status hold while its synchronized
+       acknowledge is high. A zero-delay simulation cannot show a mix of
+       bits
    * - R11
      - The macros' Liberty charges about 6.3 mW each on top of the
        specification's 1.5 mW, and two dense columns overload the bumps.
@@ -238,10 +239,10 @@ Later reading of the plan
        (the DEC bundle). Every slot runs at least one fallback iteration,
        whatever ``CONTROL[2:0]`` holds.
      - ``test=strobe`` (every accepted request is granted, counts return
-       to zero), passing. ``test=stranded``: cells of an abandoned slot,
-       one cell at threshold codes 2 and 3, and a backlog at code 1, all
-       with ``CONTROL[2:0]`` = 0, each drained until every count is 0.
-       ``test=drain`` also runs with ``CONTROL[2:0]`` = 0
+       to zero). ``test=drain``, whose cases run again with
+       ``CONTROL[2:0]`` = 0 and which then drains, with ``CONTROL[2:0]``
+       = 0, a cell of an abandoned slot, one cell at threshold codes 2 and
+       3, and a backlog at code 1, each until every count is 0
    * - R21
      - The read schedule has one free phase where two S-edge decrements
        need their stored counts.
