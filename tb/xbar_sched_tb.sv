@@ -2284,6 +2284,25 @@ module xbar_sched_tb;
     wait_ring(4);
     expect_register(REG_CONTROL, 32'(cfg_now.control), '1, "CONTROL after a ring reset in test mode");
 
+    // Send a whole frame for this node inside a ring reset in test mode, which it must pass unanswered
+    note("ring reset with test_mode high around a read of ID");
+    test_mode = 1'b1;
+    while (ring.send_word.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    #2ns ring_rst_n = 1'b0;
+    wait_ring(1);
+    id = ring.queue_frame({OP_READ, NODE_ADDRESS, 4'd0, 4'd0, REG_ID}, 32'd0, 0, 0);
+    while (ring.send_word.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    wait_ring(2);
+    #1ns ring_rst_n = 1'b1;
+    wait_ring(2);
+    test_mode = 1'b0;
+    wait_ring(4);
+    expect_register(REG_ID, ID_VALUE, '1, "ID after a read inside a ring reset in test mode");
+
     // Check that every frame left the block whole
     traffic = TRAFFIC_IDLE;
     wait_ring(4);
