@@ -165,3 +165,21 @@ and its records) with an empty home folder, started right after run r1's
 release bars and DRC draws had ended and with nothing else running. It
 passed in 37 min 37 s, the negative checks included. Its time was not
 studied further, and it is over the 30-minute aim.
+
+Run C11 and run C12
+-------------------
+
+CI run C11, on a clean clone of commit b2dfdf4 beside run r2, failed on
+the top's mutant check alone (23 of 30 caught), which no pending row
+listed yet.
+
+CI run C12 is ``.ci/run`` on a clean clone of commit a0d1d5b with an empty
+home folder, started at 06:27:08 beside the top's and the ECO revision's
+sign-off of run r2 and at a lower priority. It passed in 42 min 14 s. The
+top's mutant check gave 24 of 30 (80%), open on its row in
+``signoff/pending``. The machine's out-of-memory killer ended one of its
+synthesis processes while run r2 peaked, so the mutant check did not try
+its survivors for equivalence (``yosys exited with -9``); each of the 30
+mutants' runs ended with a verdict. Its time is over the 30-minute aim
+and was not studied further.
+

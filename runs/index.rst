@@ -52,7 +52,20 @@ C9   both levels  GDS            +0.05   0.0       +10.4    288    0         299
 r1   merge_engine GDS            +11.9   0.0       +12.5    0      0         124.6 x 186.0             ``release_1_0.rst``
 r1   xbar_sched   GDS            +0.05   0.0       +10.4    288    0         299.6 x 278.4             ``release_1_0.rst``
 r1   xbar_sched   ECO, GDS       -1.0    not read  +7.7     none   0         299.6 x 278.4             ``release_1_0.rst``
+f6a  xbar_sched   GDS            +32.5   0.0       +10.2    129    0         299.6 x 278.4             ``mends_1_1.rst``
+f6   xbar_sched   GDS            +22.8   0.0       +10.1    220    0         299.6 x 278.4             ``mends_1_1.rst``
+e3a  xbar_sched   ECO, GDS       +22.8   0.0       -7.9     none   0         299.6 x 278.4             ``mends_1_1.rst``
+e3   xbar_sched   ECO, GDS       +22.8   0.0       +10.1    none   0         299.6 x 278.4             ``mends_1_1.rst``
+r2   merge_engine GDS            +11.9   0.0       +12.5    0      0         124.6 x 186.0             ``mends_1_1.rst``
+r2   xbar_sched   GDS            +22.8   0.0       +10.1    220    0         299.6 x 278.4             ``mends_1_1.rst``
+r2   xbar_sched   ECO, GDS       +22.8   0.0       +10.1    none   0         299.6 x 278.4             ``mends_1_1.rst``
+C12  both levels  GDS            +22.8   0.0       +10.1    220    0         299.6 x 278.4             ``ci_time.rst``
 ==== ============ ============== ======= ========= ======== ====== ========= ========================= ============================
+
+Run f6a is the top laid out from the first form of the fixes, whose core
+still answered a request left over from a core reset; f6 is the layout of
+commit 6df00d5. Run e3a is the ECO on f6 before its script chose scan links
+on the new flop's own clock leaf.
 
 Run m1 is sign-off's bench and mutant checks of both levels with the
 better tests for surviving mutants, on the RTL alone.
