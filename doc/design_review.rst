@@ -33,8 +33,8 @@ Review of the plan
      - Emptiness sees every decrement of the previous slot; an unresolved
        fallback grant counts as empty; no decrement at zero (assertion).
      - ``test=drain`` (single cells and bursts of 1 to 3 with readback,
-       also with ``CONTROL[2:0]`` = 0); the bench's grant ledger holds in
-       every run
+       also with ``CONTROL[2:0]`` = 0), passing in run r2; the bench's
+       grant ledger holds in every run
    * - R2
      - Completion, A'^-1, p and five label rounds in c5 to c7 need about
        3 ns against 2 ns, so the loop would take 10 cycles.
@@ -110,7 +110,7 @@ Review of the plan
      - ``test=ring_reset``: the ring is driven through each ring reset of
        the block, the rest of a frame that the reset cuts still arrives,
        every answer is checked from the first frame after the release,
-       and frames leave the block whole
+       and frames leave the block whole; passes in run r2
    * - R10
      - The first strobe after a core reset is out of phase seven times in
        eight, and readbacks during zeroing return old counts. Outside
@@ -128,8 +128,8 @@ Review of the plan
      - ``test=core_reset``, with core resets 0 to 50 ns after the ring
        edge of a read's data word, under the ring node's assertion that
        the core's read data and status hold while its synchronized
-       acknowledge is high. A zero-delay simulation cannot show a mix of
-       bits
+       acknowledge is high, passing in run r2. A zero-delay simulation
+       cannot show a mix of bits
    * - R11
      - The macros' Liberty charges about 6.3 mW each on top of the
        specification's 1.5 mW, and two dense columns overload the bumps.
@@ -146,8 +146,8 @@ Review of the plan
      - Update table with a view per read; whole-word forwarding so that a
        write-back is the stored value plus its change; the map updates
        once a slot by fixed rules.
-     - ``test=drain`` (the three directed cases); counts return to zero
-       in every traffic run
+     - ``test=drain`` (the three directed cases, passing in run r2);
+       counts return to zero in every traffic run
    * - R13
      - Latency measured per cell is queueing delay.
      - medium
@@ -173,7 +173,8 @@ Review of the two-level split
      - high
      - The DEC bundle (the grants as presented) enters the partition and
        is applied to W and CA at c14 of the next slot.
-     - ``test=drain`` (a fallback-granted VOQ as the next A' edge)
+     - ``test=drain`` (a fallback-granted VOQ as the next A' edge),
+       passing in run r2
    * - R15
      - The partition does not fit the west leg beside two macro columns,
        and east-west top nets cannot cross it.
@@ -242,7 +243,8 @@ Later reading of the plan
        to zero). ``test=drain``, whose cases run again with
        ``CONTROL[2:0]`` = 0 and which then drains, with ``CONTROL[2:0]``
        = 0, a cell of an abandoned slot, one cell at threshold codes 2 and
-       3, and a backlog at code 1, each until every count is 0
+       3, and a backlog at code 1, each until every count is 0; both pass
+       in run r2
    * - R21
      - The read schedule has one free phase where two S-edge decrements
        need their stored counts.
@@ -342,8 +344,8 @@ edge and the partition's west and south edges, and the IR share.
      - medium
      - None: the kit's macro has a typical view only, and sign-off's
        derate is the specification's. Listed as a weakness in the README.
-     - Run r1 (``make macro-read-time``): flat at SS, +1.6 ps at 1.3
-       times typical and -42.0 ps at 1.5, on both revisions; listed in the
+     - Run r2 (``make macro-read-time``): flat at SS, -9.4 ps at 1.3
+       times typical and -53.0 ps at 1.5, on both revisions; listed in the
        README
    * - R30
      - The 3 um keep-out along the partition's pins covers its west and

@@ -25,9 +25,9 @@ Hand-off views
 ``make handoff`` builds the views of both revisions from their routed
 databases into ``build/handoff/base`` and ``build/handoff/eco``. Nothing
 in these folders is kept in the repository. ``make handoff-base`` builds
-the base revision alone. The views of release 1.0 were built this way
-from run r1's build at commit 42eab02 (the layouts of run f5 and run e2),
-and each revision's set takes about 1.7 GB.
+the base revision alone. The views of release 1.0 were built this way,
+and each revision's set took about 1.7 GB. Those of release 1.1 were not
+built.
 
 =================================== ==========================================================
 file                                contents
@@ -139,7 +139,7 @@ ring_clk   100 MHz      100 MHz       the ring node; asynchronous to ``clk``
 
 The two clocks need no phase relation. The block builds its own trees,
 and each budget below counts from the mean arrival at the block's own
-registers. In run r1 that mean was 305.0 ps after the ``clk`` port at SS.
+registers. In run r2 that mean was 303.6 ps after the ``clk`` port at SS.
 The timing models carry the insertion delay of the layout they came from,
 so you balance your tree to the model's clock arcs and not to this figure.
 
@@ -251,7 +251,7 @@ The specification allows 3% of static IR drop on each rail, measured from
 the bumps. The drops of the levels add, so the 3% is shared out:
 
 ================ ========== ==============================================================
-level            IR share   measured at sign-off, run r1
+level            IR share   measured at sign-off, run r2
 ================ ========== ==============================================================
 ``xbar_sched``   2.0%       VDD 0.91%, VSS 1.89% (at counter macro 0), with the partition's
                             current included
@@ -261,8 +261,8 @@ level            IR share   measured at sign-off, run r1
 The whole 3% is spent inside the block. Any drop in your package, bumps and
 chip grid up to the block's M9 straps comes on top of it. Sign-off analysed
 power on the testbench's sustained workload at TT, with each counter macro
-counted at 1.5 mW, and gave 51.1 mW for the block with the partition in
-run r1.
+counted at 1.5 mW, and gave 51.5 mW for the block with the partition in
+run r2.
 
 Register ring
 -------------
@@ -359,11 +359,11 @@ What the chip must provide
 What was not checked
 --------------------
 
-* The design is not signed off on its die area. In run r1 (release 1.0)
-  the partition gives SIGNOFF PASS, and the top and the ECO revision give
-  SIGNOFF OPEN, with every check passed but the die area goal (83,397 um2
-  against 63,600 um2), which is listed as pending. The top's utilization
-  over the L stays below the planned 56%.
+* The design is not signed off. In run r2 (release 1.1) the partition
+  gives SIGNOFF PASS, and the top misses its die area goal (83,397 um2
+  against 63,600 um2) and its mutant check (23 of 30 mutants caught,
+  against 26), both listed as pending. The ECO revision misses the same two, also listed.
+  The top's utilization over the L stays below the planned 56%.
 * The static IR drop rests on the assumed bump array, not on the chip's
   bump map. Dynamic drop was not analysed, and neither was
   electromigration, for which the kit gives no current limits.
@@ -374,7 +374,7 @@ What was not checked
   the block's sign-off and in flat timing, not in a model.
 * Sign-off does not compare a timing model with its layout. Flat timing of
   both routed levels is the project's own check (``make flat-timing``),
-  and it passed in run r1.
+  and it passed in run r2.
 * The hand-off views themselves were not read into a chip-level design.
   Flat timing of the hand-off netlists and SPEF ran in functional mode at
   SS only. An SDC written out by the timer from the routed top, with the
@@ -385,18 +385,17 @@ What was not checked
   that rests on them is an estimate. The closure assumed a read time of
   240 ps at SS (the typical 218 ps with the constraints' 10% derate). The
   table gives flat timing of both revisions at SS in functional mode with
-  other read times (run r1, ``make macro-read-time``).
+  other read times (run r2, ``make macro-read-time``).
 
   ============ =========== =========================================
   read time    factor      worst setup from the macros, both revisions
   ============ =========== =========================================
-  240 ps       1.1         met (sign-off: +23.4 ps over the whole top)
-  283 ps       1.3         +1.6 ps
-  327 ps       1.5         -42.0 ps, 280 endpoints (281 in the ECO
-                           revision)
+  240 ps       1.1         met (sign-off: +31.3 ps over the whole top)
+  283 ps       1.3         -9.4 ps, 1 endpoint
+  327 ps       1.5         -53.0 ps, 31 endpoints
   ============ =========== =========================================
 
-  The paths that fail run inside each counter unit, from the macro's read
-  data to its parity check and to the write word of the read-modify-write.
-  If your macro's slow-corner read is above about 285 ps, these paths do
-  not close at 1.175 GHz as built.
+  The paths that fail run inside a counter unit, from the macro's read
+  data to the write word of the read-modify-write, all in counter unit 11
+  at 1.3 times. If your macro's slow-corner read is above about 275 ps,
+  these paths do not close at 1.175 GHz as built.

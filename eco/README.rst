@@ -247,42 +247,37 @@ Results
 
 The specification allows 150 cells added or resized and 2% of cells moved,
 divided between the levels. The partition is not touched, so the top's
-counts are the ECO's. The figures below are from run e2, the ECO on the
-routed top of run f5 (``runs/fourth_full_pass.rst`` has the report lines;
-run e1, on run f4, is in ``runs/eco_revision.rst``):
+counts are the ECO's. The figures below are from run e3, the ECO on the
+routed top of run f6 (``runs/mends_1_1.rst``; runs e1 and e2, on the
+layouts of release 1.0, are in ``runs/eco_revision.rst`` and
+``runs/fourth_full_pass.rst``):
 
 ======================= ======== ==========================================
-figure                  run e2   limit
+figure                  run e3   limit
 ======================= ======== ==========================================
 cells_added             25       added and resized together at most 150
 cells_resized           0
 cells_removed           3
 cells_moved             0        2% of the synthesized cells
-nets_rerouted           74
+nets_rerouted           83
 ======================= ======== ==========================================
 
-The routed ECO netlist was proved equal to the patched RTL (``make
-eco-equiv``), the router left no violation, and the GDS was written. On
-OpenROAD's extraction in the ECO script the worst setup slack of the top
-is -1.02 ps (run f5's router gave +0.05 ps) and the worst hold slack
-+7.69 ps. The port registers stay within 15.1 ps of their mean clock
-arrival at SS and 7.9 ps at FF (``make eco-check-targets``), as in run f5.
-The scan shift passes through every chain of the routed ECO netlist
-(``make eco-scan-shift``).
+The counts are those of sign-off's frozen check. The router left no
+violation, and the GDS was written. On OpenROAD's
+extraction in the ECO script the worst setup slack of the top is +22.8 ps,
+as on run f6, and the worst hold slack +10.05 ps. The port registers stay
+within 10.4 ps of their mean clock arrival at SS and 9.6 ps at FF (``make
+eco-check-targets``), as in run f6. The scan shift passes through every
+chain of the routed ECO netlist (``make eco-scan-shift``).
 
-The whole sign-off of the ECO revision (``signoff run
-signoff/xbar_sched_eco.toml --record``, commit 25126ce) gives SIGNOFF OPEN:
-29 checks pass, and the goals check is open on the die area alone, the
-base's frozen outline, which ``signoff/pending`` lists. Its extraction
-gives +23.4 ps of setup and +7.2 ps of hold at worst, the frozen check
-passes with the clock tree, ports, pins, outline and placement unchanged,
-and the ECO's two goals pass.
-
-Run r1, ``make signoff`` at commit 42eab02 from a clean checkout (release
-1.0, ``runs/release_1_0.rst``), rebuilt the ECO revision byte for byte as
-run e2 and gave the same verdict and figures. Its scan shift and target
-checks passed again, and its release-bar run gives SIGNOFF FAIL on the die
-area goal alone (30 checks pass).
+The whole sign-off of the ECO revision in run r2 (``make signoff`` at
+commit b2dfdf4) gives SIGNOFF FAIL: 28 checks pass, the mutant check
+fails with the base's survivors (23 of 30 caught, against 26), and the
+goals check is open on the die area alone, the base's frozen outline. Both
+are listed in ``signoff/pending``. Its extraction gives +31.3 ps of setup
+and +9.8 ps of hold at worst, the frozen check passes with the clock tree,
+ports, pins, outline and placement unchanged, and the ECO's two goals
+pass.
 
 In the patched copy the 12 bench runs of its ``design.json`` pass in
 Verilator, ``threshold`` among them, and the ``ports`` run fails on RTL
