@@ -242,9 +242,13 @@ What was not run or not met
 
 * The release bars, further DRC draws of the new top and ECO revision, and
   the hand-off views were not run at release 1.1.
-* The ECO revision's sign-off ran with the testbench of commit b2dfdf4,
-  without the test-mode case of commit 48188a1; CI run C12 ran the
-  function checks of both levels at commit a0d1d5b, which holds it.
+* The ECO revision's whole sign-off ran with the testbench of commit
+  b2dfdf4, without the test-mode case of commit 48188a1. CI run C12 ran the
+  function checks of both levels at commit a0d1d5b, which holds it, and
+  ``signoff run signoff/xbar_sched_eco.toml --only
+  lock,design,bench,coverage,mutants`` at commit 05405bf ran the ECO
+  revision's: bench (12 runs) and coverage passed, and the mutant check
+  caught 24 of 30, open on its pending row, in 9 minutes.
 * The top's mutant check fails (above), and its die area goal is open.
 * The node's re-framing after 16 idle ring cycles in reset runs only at
   power-up in the bench.
