@@ -167,8 +167,9 @@ error and abandons slots in flight, as the interface page's section "Slot
 strobe and gnt_ready" describes. The ring node leaves reset at the second
 ``ring_clk`` edge after ``ring_rst_n`` rises, and you can send the first
 frame at the third edge. While the core is in reset or zeroing, the node
-answers every frame addressed to it with ``error``, and it can still do so
-up to three ring cycles after ``gnt_ready`` rises.
+answers the frames addressed to it with ``error``, except in the first
+three ring cycles of a core reset and up to three ring cycles after
+``gnt_ready`` rises, as the interface page's section "Register ring" gives.
 
 A ring reset alone leaves scheduling and the configuration running. The
 ring node passes every ring word through its reset and keeps counting
